@@ -107,7 +107,9 @@ SPI protocol
 
 The slave works in mode 0 and oversamples its three inputs in ``clk`` through ``sync_2ff``. It samples ``spi_mosi`` and advances ``spi_miso`` on the synchronized rising edge of ``spi_sclk``, so each new bit is on the pin about 41 ns after the rising edge that the master used, and the master must sample ``spi_miso`` at the next rising edge. This departs from the usual mode 0 timing, in which the slave changes data on the falling edge. The host must hold ``spi_cs_n`` low for at least 80 ns before the first rising edge of ``spi_sclk``, and high for at least 100 ns between transfers. ``spi_sclk`` may run at up to 10 MHz with a high and a low time of at least 45 ns each.
 
-A transfer starts when ``spi_cs_n`` falls. The first byte is a command, MSB first: bit 7 is 1 for a write and 0 for a read, bits 6:0 the register address. Data words of 32 bits follow, MSB first, for as long as ``spi_cs_n`` stays low. Every word of a transfer accesses the same address, which suits REPLICA_DATA and FIFO_DATA. A write takes effect when the word's 32nd bit has been sampled. A read takes the register's value when the command byte or the previous word is complete, and ``spi_miso`` carries it MSB first during the next 32 clocks. ``spi_miso`` is 0 during the command byte. A transfer cut short leaves the partial word unused, and a read of FIFO_DATA that was cut short has still taken its word from the FIFO.
+A transfer starts when ``spi_cs_n`` falls. The first byte is a command, MSB first: bit 7 is 1 for a write and 0 for a read, bits 6:0 the register address. Data words of 32 bits follow, MSB first, for as long as ``spi_cs_n`` stays low. Every word of a transfer accesses the same address, which suits REPLICA_DATA and FIFO_DATA. A write takes effect when the word's 32nd bit has been sampled. A read takes the register's value when the command byte or the previous word is complete, and ``spi_miso`` carries it MSB first during the next 32 clocks. ``spi_miso`` is 0 during the command byte. A transfer cut short leaves the partial word unused. A word of FIFO_DATA leaves the FIFO at the first rising edge of ``spi_sclk`` after its value was taken, so a read that ends on a word boundary takes nothing more, and a read cut short inside a word has still taken that word.
+
+After the chip reset the slave accepts a transfer only once it has seen ``spi_cs_n`` high, so the host keeps ``spi_cs_n`` high for at least 100 ns after ``rst_n`` rises. A transfer that a chip reset cuts off is ignored to its end.
 
 Registers
 ---------
