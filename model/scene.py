@@ -189,13 +189,12 @@ def passband(frames, bursts):
 def render(frames, bursts, snr_db, seed, peak_dbfs=-12.0):
     """TDM samples int16 [frames, 16] of the bursts in white noise.
 
-    The largest burst envelope sits at peak_dbfs. snr_db is the ratio of a
-    unit path's power to the noise power in the burst's 16 kHz band.
+    A path of amplitude 1 peaks at peak_dbfs, and snr_db is the ratio of its
+    power to the noise power in the burst's 16 kHz band.
     """
     rng = np.random.default_rng(seed)
     clean = passband(frames, bursts)
-    envelope = max(sum(abs(path.amplitude) for path in burst.paths) for burst in bursts) if bursts else 1.0
-    scale = FULL_SCALE * 10.0 ** (peak_dbfs / 20.0) / envelope
+    scale = FULL_SCALE * 10.0 ** (peak_dbfs / 20.0)
     in_band = 2.0 * SWEEP / (0.5 * FRAME_RATE)
     sigma = np.sqrt(0.5 / in_band / 10.0 ** (snr_db / 10.0))
     noisy = scale * (clean + sigma * rng.standard_normal(clean.shape))
