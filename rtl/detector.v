@@ -45,9 +45,10 @@ module detector #(
 
     genvar lane;
 
-    // frame maxima U and D over the lanes' results
-    wire [63:0] up_lanes;
-    wire [63:0] dn_lanes;
+    // frame maxima U and D over the lanes' results; each value carries its valid bit on top,
+    // so an invalid lane always loses and the running maximum, valid, always wins over it
+    wire [67:0] up_lanes;
+    wire [67:0] dn_lanes;
     wire [15:0] up_tree;
     wire [15:0] dn_tree;
     reg  [15:0] run_up_q;
@@ -56,31 +57,51 @@ module detector #(
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : g_pad
             if (lane < LANES) begin : g_lane
-                assign up_lanes[16*lane +: 16] = res_valid[lane] ? res_up_mag[16*lane +: 16] : 16'd0;
-                assign dn_lanes[16*lane +: 16] = res_valid[lane] ? res_dn_mag[16*lane +: 16] : 16'd0;
+                assign up_lanes[17*lane +: 17] = {res_valid[lane], res_up_mag[16*lane +: 16]};
+                assign dn_lanes[17*lane +: 17] = {res_valid[lane], res_dn_mag[16*lane +: 16]};
             end else begin : g_running
-                assign up_lanes[16*lane +: 16] = run_up_q;
-                assign dn_lanes[16*lane +: 16] = run_dn_q;
+                assign up_lanes[17*lane +: 17] = {1'b1, run_up_q};
+                assign dn_lanes[17*lane +: 17] = {1'b1, run_dn_q};
             end
         end
     endgenerate
 
-    function [15:0] larger;
-        input [15:0] a;
-        input [15:0] b;
+    function [16:0] larger;
+        input [16:0] a;
+        input [16:0] b;
         begin
             larger = (a > b) ? a : b;
         end
     endfunction
 
-    // with three lanes the running maximum fills the fourth input, so the tree is two deep
-    wire [15:0] up_four;
-    wire [15:0] dn_four;
+    function [15:0] larger_value;
+        input [16:0] a;
+        input [16:0] b;
+        begin
+            larger_value = (a > b) ? a[15:0] : b[15:0];
+        end
+    endfunction
 
-    assign up_four = larger(larger(up_lanes[15:0], up_lanes[31:16]), larger(up_lanes[47:32], up_lanes[63:48]));
-    assign dn_four = larger(larger(dn_lanes[15:0], dn_lanes[31:16]), larger(dn_lanes[47:32], dn_lanes[63:48]));
-    assign up_tree = (LANES == 4) ? larger(up_four, run_up_q) : up_four;
-    assign dn_tree = (LANES == 4) ? larger(dn_four, run_dn_q) : dn_four;
+    // with three lanes the running maximum fills the fourth input, so the tree is two deep
+    wire [16:0] up_low_pair;
+    wire [16:0] up_high_pair;
+    wire [16:0] dn_low_pair;
+    wire [16:0] dn_high_pair;
+
+    assign up_low_pair = larger(up_lanes[16:0], up_lanes[33:17]);
+    assign up_high_pair = larger(up_lanes[50:34], up_lanes[67:51]);
+    assign dn_low_pair = larger(dn_lanes[16:0], dn_lanes[33:17]);
+    assign dn_high_pair = larger(dn_lanes[50:34], dn_lanes[67:51]);
+
+    generate
+        if (LANES == 4) begin : g_four
+            assign up_tree = larger_value(larger(up_low_pair, up_high_pair), {1'b1, run_up_q});
+            assign dn_tree = larger_value(larger(dn_low_pair, dn_high_pair), {1'b1, run_dn_q});
+        end else begin : g_three
+            assign up_tree = larger_value(up_low_pair, up_high_pair);
+            assign dn_tree = larger_value(dn_low_pair, dn_high_pair);
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -95,7 +116,8 @@ module detector #(
         end
     end
 
-    // window test on T - up time, taken modulo 1024 because the window closes by 639
+    // window test on T - up time, taken modulo 1024 because the window closes by 639;
+    // registered, since T and the up time never change in the cycle before frame_done
     reg  [2:0]  state_q;
     reg  [15:0] best_q;
     reg  [9:0]  count_q;
@@ -106,8 +128,8 @@ module detector #(
     wire [9:0]  offset;
     wire [9:0]  window_low;
     wire [9:0]  window_high;
-    wire        in_window;
-    wire        closing;
+    reg         in_window_q;
+    reg         closing_q;
     wire [8:0]  fall_next;
     wire        up_take;
     wire        down_take;
@@ -116,12 +138,20 @@ module detector #(
     assign offset = sample_count[9:0] - up_low_q;
     assign window_low = CHIRP - {2'd0, window_half};
     assign window_high = CHIRP + {2'd0, window_half};
-    assign in_window = (offset >= window_low) & (offset <= window_high);
-    assign closing = (offset >= window_high);
     assign fall_next = {1'b0, count_q[7:0]} + 9'd1;
 
     assign up_take = frame_done & allowed & (((state_q == SEARCH) & (run_up_q > threshold)) | ((state_q == UP_TRACK) & (run_up_q > best_q)));
-    assign down_take = frame_done & allowed & (state_q == DOWN_WINDOW) & in_window & (run_dn_q > threshold) & (run_dn_q > best_q);
+    assign down_take = frame_done & allowed & (state_q == DOWN_WINDOW) & in_window_q & (run_dn_q > threshold) & (run_dn_q > best_q);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_window_q <= 1'b0;
+            closing_q <= 1'b0;
+        end else begin
+            in_window_q <= (offset >= window_low) & (offset <= window_high);
+            closing_q <= (offset >= window_high);
+        end
+    end
 
     // burst sequence
     reg  eq_seen_q;
@@ -169,7 +199,7 @@ module detector #(
                             count_q <= offset;
                             found_q <= 1'b1;
                         end
-                        if (frame_done && closing) begin
+                        if (frame_done && closing_q) begin
                             if (found_q || down_take) begin
                                 state_q <= DECODE;
                             end else begin
@@ -251,20 +281,21 @@ module detector #(
     assign rec_data = {frame_q, crc_ok_q, 7'd0, sequence_q, best_q, azimuth, elevation, arrival};
 
     // steering latency from the last accumulate of the peak's frame
-    reg [15:0] since_acc_q;
+    // frame_done follows last_acc by a few cycles, so six bits span that gap
+    reg [5:0]  since_acc_q;
     reg [15:0] steer_count_q;
     reg        measuring_q;
-    wire [15:0] since_next;
+    wire [5:0] since_next;
     wire [15:0] steer_next;
 
-    assign since_next = (since_acc_q == 16'hFFFF) ? since_acc_q : since_acc_q + 16'd1;
+    assign since_next = (since_acc_q == 6'd63) ? since_acc_q : since_acc_q + 6'd1;
     assign steer_next = (steer_count_q == 16'hFFFF) ? steer_count_q : steer_count_q + 16'd1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            since_acc_q <= 16'd0;
+            since_acc_q <= 6'd0;
         end else if (last_acc) begin
-            since_acc_q <= 16'd1;
+            since_acc_q <= 6'd1;
         end else begin
             since_acc_q <= since_next;
         end
@@ -277,7 +308,7 @@ module detector #(
             steer_cycles_last <= 16'd0;
             steer_cycles_max <= 16'd0;
         end else if (down_take) begin
-            steer_count_q <= since_next;
+            steer_count_q <= {10'd0, since_next};
             measuring_q <= 1'b1;
         end else if (measuring_q) begin
             steer_count_q <= steer_next;
