@@ -242,23 +242,18 @@ module detector #(
         end
     end
 
-    // results record, offered in DECODE once the equalizer is done
-    reg        crc_ok_q;
-    reg [31:0] frame_q;
+    // results record, offered in DECODE once the equalizer is done; the equalizer holds its
+    // frame and CRC flag from done until the next in_first, which only a bearing start can cause
     reg [7:0]  sequence_q;
     wire [31:0] arrival;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             eq_seen_q <= 1'b0;
-            crc_ok_q <= 1'b0;
-            frame_q <= 32'd0;
         end else if (down_take || !allowed) begin
             eq_seen_q <= 1'b0;
         end else if (steering_q && eq_done) begin
             eq_seen_q <= 1'b1;
-            crc_ok_q <= eq_crc_ok;
-            frame_q <= eq_frame;
         end else if (state_q == DECODE) begin
             eq_seen_q <= 1'b0;
         end
@@ -278,7 +273,7 @@ module detector #(
 
     // up time + down time - 2 up ping = 2 (up time - up ping) + (down time - up time)
     assign arrival = (relative_q << 1) + {22'd0, count_q};
-    assign rec_data = {frame_q, crc_ok_q, 7'd0, sequence_q, best_q, azimuth, elevation, arrival};
+    assign rec_data = {eq_frame, eq_crc_ok, 7'd0, sequence_q, best_q, azimuth, elevation, arrival};
 
     // steering latency from the last accumulate of the peak's frame
     // frame_done follows last_acc by a few cycles, so six bits span that gap
