@@ -86,7 +86,7 @@ module capture (
         end
     endgenerate
 
-    // group of one slot: gathered for three cycles after its first event
+    // a slot's group, gathered for three cycles after its first event
     localparam WAIT = 2'd0;
     localparam GATHER = 2'd1;
     localparam RUN = 2'd2;
@@ -244,7 +244,7 @@ module capture (
         end
     end
 
-    // mixer signs folded into the filter: t mod 4 = 1 negates I and swaps the differences
+    // mixer signs folded into the filter, where t mod 4 = 1 negates I and swaps the differences
     wire        negate;
     wire [16:0] diff_near;
     wire [16:0] diff_far;
@@ -312,7 +312,7 @@ module capture (
         end
     endgenerate
 
-    // bank write: I halves and the even Q at the step, the odd Q a cycle later
+    // bank write with the I halves and the even Q at the step and the odd Q a cycle later
     wire        write_clk;
     wire        q_odd_clk;
     reg  [47:0] write_low_q;

@@ -45,7 +45,7 @@ module detector #(
 
     genvar lane;
 
-    // frame maxima U and D over the lanes' results; each value carries its valid bit on top,
+    // frame maxima U and D over the lanes' results. Each value carries its valid bit on top,
     // so an invalid lane always loses and the running maximum, valid, always wins over it
     wire [67:0] up_lanes;
     wire [67:0] dn_lanes;
@@ -116,8 +116,8 @@ module detector #(
         end
     end
 
-    // window test on T - up time, taken modulo 1024 because the window closes by 639;
-    // registered, since T and the up time never change in the cycle before frame_done
+    // the window test takes T - up time modulo 1024, because the window closes by 639. It is
+    // registered, since T and the up time never change in the cycle before frame_done.
     reg  [2:0]  state_q;
     reg  [15:0] best_q;
     reg  [9:0]  count_q;
@@ -242,8 +242,8 @@ module detector #(
         end
     end
 
-    // results record, offered in DECODE once the equalizer is done; the equalizer holds its
-    // frame and CRC flag from done until the next in_first, which only a bearing start can cause
+    // results record, offered in DECODE once the equalizer is done. The equalizer holds its
+    // frame and CRC flag from done until the next in_first, which only a bearing start can cause.
     reg [7:0]  sequence_q;
     wire [31:0] arrival;
 

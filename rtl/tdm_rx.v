@@ -8,7 +8,7 @@ module tdm_rx (
     output reg         toggle
 );
 
-    // pad registers: nothing may stand in front of them, the input budget leaves 4.7 ns
+    // pad registers with nothing in front, because the input budget leaves 4.7 ns
     reg data_q;
     reg fsync_q;
 
@@ -22,7 +22,7 @@ module tdm_rx (
         end
     end
 
-    // frame start: fsync high after a low seen since reset
+    // frame start on fsync high after a low seen since reset
     reg sampled_q;
     reg fsync_low_q;
     wire frame_start;
