@@ -130,6 +130,10 @@ where >> is an arithmetic shift (rounding toward minus infinity) and sat16 clamp
 
 Channel pairs 2b and 2b + 1 share bank b. The capture writes sample m of both channels to word m mod 512 of bank b, channel 2b in bits 31:0 and channel 2b + 1 in bits 63:32, each with I in the high half (bits 31:16 of its 32) and Q in the low half. When all eight banks hold sample m, the capture pulses ``sample_done`` with ``sample_addr`` = m mod 512. That pulse starts a frame. Frames therefore follow the ADC clock, not a count of 2,500 cycles.
 
+After a reset a receiver needs ``tdm_fsync`` sampled low before a rising edge, so a reset released while the frame sync is high waits for the next frame. A sample that is lost counts as zero. A frame that a TDM reset cuts short is completed with zeros when the first slot after the reset arrives, and frames lost whole during the reset are not counted. After a datapath reset, t = 0 is the frame of the first slot received, and earlier slots of that frame are zero.
+
+The capture gathers the four lines' samples of a slot and processes them together. In odd frames banks 0, 2, 4 and 6 are written after slot 1 and banks 1, 3, 5 and 7 after slot 3. ``sample_done`` follows the acknowledge of bank 7 by one cycle. ``sample_addr`` holds until the first write of the next sample.
+
 Bank ports and arbitration
 --------------------------
 
@@ -216,6 +220,10 @@ T is the value of the sample counter (SAMPLE_COUNT) for the frame's sample. Clea
 The arrival time is the mean of the two peak times, which cancels the Doppler shift of the linear chirps. It is reported in half samples (1/96,000 s) from the ping that was current at the up peak: ARRIVAL = up time + down time - 2 x up ping, modulo 2^32. The sample counter runs freely from the chip reset, counting ``sample_done`` pulses, and PING_TIME latches it at each rising edge of ``ping_sync``, so a ping between the two peaks does not disturb the result.
 
 ``steer_cycles`` is counted from the ``last_acc`` of the down peak's frame to the cycle in which the first steered sample after that peak enters the equalizer. The detector keeps the last and the largest value (STEER_CYCLES). A later, larger down maximum restarts the count.
+
+T is the sample counter at ``frame_done``, which equals its value at the frame's own ``sample_done``, because ``frame_done`` comes a few cycles after ``last_acc`` and long before the next sample. The window test uses (T - up time) modulo 1024, which is exact because the window closes by 384 + 255 samples. The window's last frame is the first with T - up time of at least 384 + WINDOW, and its D is still taken. A FALL_COUNT of 0 acts as 1.
+
+If the equalizer finishes inside the window, the record waits for the window to close, and a later, larger maximum discards it. The record's sequence number counts records offered, dropped ones included, from 0 after the datapath reset. STEER_CYCLES saturates at 65,535.
 
 When the equalizer finishes, the detector offers the four-word results record to the FIFO. If the FIFO cannot take all four words, the whole record is dropped and counted.
 

@@ -113,6 +113,7 @@ module usbl_core #(
         .clk(clk),
         .rst_n(rst_dp_n),
         .rst_xing_n(rst_tdm_clk_n),
+        .test_mode(test_mode),
         .rx_sample(rx_sample),
         .rx_slot(rx_slot),
         .rx_toggle(rx_toggle),
