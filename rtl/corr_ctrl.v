@@ -38,6 +38,8 @@ module corr_ctrl #(
 );
 
     localparam [8:0] LAST_TAP = 9'd383;
+    localparam integer FINAL_INDEX = SLOTS - 1;
+    localparam [2:0] FINAL_SLOT = FINAL_INDEX[2:0];
 
     // the lanes' peak units deliver res_valid four cycles after last_acc;
     // frame_done follows two cycles later, so the detector has taken every result
@@ -74,7 +76,7 @@ module corr_ctrl #(
 
     assign frame_start = sample_done & ~busy;
     assign last_tap = (tap == 9'd0);
-    assign last_slot = (slot == SLOTS - 1);
+    assign last_slot = (slot == FINAL_SLOT);
 
     // arbitration: capture write, replica write, beamformer read, lane read
     wire grant_write;
@@ -187,7 +189,7 @@ module corr_ctrl #(
             lane_delay1 <= {issue_valid, issue_first, issue_last, issue_slot};
             lane_delay2 <= lane_delay1;
             lane_delay3 <= lane_delay2;
-            final_read <= lane_valid & lane_last & (lane_slot == SLOTS - 1);
+            final_read <= lane_valid & lane_last & (lane_slot == FINAL_SLOT);
             last_acc <= final_read;
             bf_delay <= {bf_delay[1:0], |port_bf_en};
         end

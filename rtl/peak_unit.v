@@ -113,7 +113,10 @@ module peak_unit #(
         end
     end
 
-    assign res_channel = FIRST_CHANNEL + {1'b0, sum_slot};
+    localparam integer FIRST_INDEX = FIRST_CHANNEL;
+    localparam [3:0] FIRST = FIRST_INDEX[3:0];
+
+    assign res_channel = FIRST + {1'b0, sum_slot};
 
     // running peaks, read for the update
     wire [25*CHANNELS-1:0] peak_up_all;
