@@ -305,5 +305,7 @@ Collisions
      - the FIFO empties; a SPI read in progress returns the word it had already taken
    * - TDM reset in the middle of a slot
      - the slot is lost; the receiver waits for the next frame sync; the capture reports no sample from the reset until three cycles after both sides have left it
+   * - CONTROL.PEAK_CLEAR in the cycle of a running peak update
+     - the clear wins, and that frame's update of the peak is lost
    * - chip reset
      - every register returns to its reset value; ``spi_miso`` is released

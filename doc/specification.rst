@@ -157,7 +157,7 @@ With three lanes (``LANES`` = 3) lane 0 owns banks 0 to 2 (channels 0 to 5), lan
 
 A frame for sample n runs slot s = 0 to 5 (0 to 3 with four lanes). In slot s each lane takes its local channel s, if it has one, and walks taps k = 0 to 383. All lanes share s and k, so one replica read serves them all. Lane 0 needs 6 x 384 = 2,304 read cycles. With 8 bank writes and up to 16 beamformer reads the frame's last accumulate comes by about 2,335 cycles, against the 2,500 cycles of a sample. A ``sample_done`` that arrives while a frame is still running is counted as an overrun and that sample is not correlated.
 
-``frame_done`` is pulsed once all lanes' results of the frame have reached the detector, and ``last_acc`` in the cycle of the frame's last accumulate.
+``last_acc`` marks the cycle in which the product register holds the frame's last tap, so the last accumulate follows on the next edge. The lanes' results (``res_valid``) come 4 cycles and ``frame_done`` 6 cycles after ``last_acc``. Frame time without stalls is 2,310 cycles with three lanes and 1,542 with four. The accumulators hold through stall cycles behind their own clock gate.
 
 Burst format
 ------------
@@ -191,6 +191,8 @@ for both replicas, where (a + jb) conj(p + jq) = (ap + bq) + j(bp - aq). The sum
 At a channel's last tap the four sums go to the lane's peak unit, which computes for each replica the magnitude estimate
 
   M = max(|I|, |Q|) + (min(|I|, |Q|) >> 1), mag = min(M >> 12, 65535)
+
+With these widths M >> 12 is at most 54,951, so the clamp never acts.
 
 and the down value dI = sat16(A_down_I >> 12), dQ = sat16(A_down_Q >> 12). It sends (channel, up mag, down mag) to the detector, keeps the down value of each of its channels for the current frame, and keeps for each channel and replica the running peak magnitude and its ring address n. A peak is replaced only by a strictly larger magnitude. The running peaks are cleared by the datapath reset and by CONTROL.PEAK_CLEAR.
 
