@@ -3,7 +3,7 @@ Equalizer
 
 The equalizer (``qpsk_eq``) decodes the steered payload of one burst. It sums the samples in threes to two samples a symbol, normalizes their level by a power of two, removes the carrier phase with a rotator, and runs a fractionally spaced decision-feedback equalizer of 8 feedforward and 4 feedback taps. The taps adapt by complex LMS, on the 32 known training symbols first and on its own decisions after, and a second-order loop tracks the carrier phase. The 24 decided symbols after the training carry the 32-bit frame and its CRC-16.
 
-All arithmetic is done in integers by one serial multiplier-accumulator under a sequencer. The model (``model/equalizer.py``) gives the same results bit for bit.
+All arithmetic is done in integers by one serial multiplier-accumulator under a sequencer. The unit's reference model computes the same results bit for bit.
 
 Ports
 ~~~~~
@@ -164,7 +164,7 @@ A larger value halves the step or the loop gain for each count.
 Sequencer and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-The unit computes with one multiplier-accumulator of 39 bits, which adds a 16-bit operand times an 18-bit operand, shifted left by up to 27 places, in one cycle per bit of the 16-bit operand. Every sum above is formed exactly in it, with 2^16 added for the rounding, and the result is taken from bits 38:17 and limited to its width. No sum can overflow the 39 bits. A sequencer steps through the terms. The half-symbol samples and the taps sit in two rotating banks (8 x 28 and 12 x 32 bits) that the sequencer turns one place at a time, so that every operand is read from the head of its bank.
+The unit computes with one multiplier-accumulator of 39 bits, which adds an 18-bit operand times a 16-bit operand, shifted left by up to 27 places, taking one bit of the 16-bit operand a cycle. Every sum above is formed exactly in it, with 2^16 added for the rounding, and the result is taken from bits 38:17 and limited to its width. No sum can overflow the 39 bits. A sequencer steps through the terms. The half-symbol samples and the taps sit in two rotating banks (8 x 28 and 12 x 32 bits) that the sequencer turns one place at a time, so that every operand is read from the head of its bank.
 
 The sequencer starts when ``in_valid`` completes a half-symbol sample. The work and its length in cycles, counted from the cycle of that ``in_valid`` to the first idle cycle, are:
 
