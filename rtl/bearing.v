@@ -471,7 +471,16 @@ module bearing (
     wire [3:0] weight_position;
 
     assign weight_position = {weight_channel[3:2], weight_channel[1:0] ^ {2{weight_channel[2]}}};
-    assign weight_value = weights_q[24 * weight_position +: 24];
+    wire [23:0] weight_entry [0:15];
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 16; entry = entry + 1) begin : g_entry
+            assign weight_entry[entry] = weights_q[24 * entry +: 24];
+        end
+    endgenerate
+
+    assign weight_value = weight_entry[weight_position];
 
     assign weights_ready = weights_ready_q;
     assign azimuth = azimuth_q;
