@@ -78,7 +78,7 @@ Reading the ring
 
 At ``weights_ready`` the unit sets its read address to ``peak_addr`` + 1 (modulo 512) and reads the eight banks of that sample in the order 0 to 7, one request at a time. Bank b holds channels 2b (bits 31:0) and 2b + 1 (bits 63:32), each with I in its high half. The unit records the ``sample_addr`` of every ``sample_done`` and reads a sample only when its address is not the one after the last recorded address, so it never reads a sample that has not been written. This relies on at least one ``sample_done`` since the datapath reset, which the detector's fill rule ensures, and on steering never falling 511 samples behind.
 
-A bank word takes 16 multiplier passes, eight per channel. The request for the next bank is raised while the last six passes of the current word run, so with every request granted at once a sample takes 128 cycles, and ``out_valid`` comes 137 cycles after the ``weights_ready`` or the ``sample_done`` that made the sample available. Each grant costs the lanes one cycle, eight per steered sample.
+A bank word takes 16 multiplier passes, eight per channel. The request for the next bank is raised while the last six passes of the current word run, so with every request granted at once a sample takes 128 cycles, and ``out_valid`` comes 137 cycles after the ``weights_ready`` or the ``sample_done`` that made the sample available, a few more when a read of the previous run is still in flight. Each grant costs the lanes one cycle, eight per steered sample.
 
 Restart and stop
 ~~~~~~~~~~~~~~~~
