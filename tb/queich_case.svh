@@ -1,0 +1,213 @@
+    localparam int MAX_WORDS  = 64;
+    localparam int MAX_WRITES = 1024;
+
+    // params.hex words
+    localparam int PARAM_FRAMES        = 0;
+    localparam int PARAM_SETUP_WRITES  = 1;
+    localparam int PARAM_EXPECT_WORDS  = 2;
+    localparam int PARAM_PINGS         = 3;
+    localparam int PARAM_REPLICA_WORDS = 4;
+    localparam int PARAM_STREAM_WRITES = 5;
+    localparam int PARAM_SAMPLE_COUNT  = 6;
+    localparam int PARAM_PING_TIME     = 7;
+    localparam int PARAM_COUNTERS      = 8;
+
+    logic [31:0] case_params [0:8];
+    logic [15:0] case_replica [0:511];
+    logic [39:0] case_setup [0:63];
+    logic [71:0] case_writes [0:MAX_WRITES-1];
+    logic [31:0] case_expect [0:MAX_WORDS-1];
+    bit          case_loaded = 0;
+    int          case_records = 0;
+    int          case_replica_words = 0;
+    int          case_setup_count = 0;
+    int          case_write_count = 0;
+
+    // record reading while a case plays
+    bit          reader_on = 0;
+    bit          reader_busy = 0;
+    int          records_read = 0;
+    int          corr_cycles_seen = 0;
+    int          steer_cycles_seen = 0;
+
+    function automatic bit file_exists(input string path);
+        int fd;
+        fd = $fopen(path, "r");
+        if (fd == 0)
+            return 0;
+        $fclose(fd);
+        return 1;
+    endfunction
+
+    task automatic load_case(input string name);
+        string folder;
+        case_loaded = 0;
+        folder = {"tests/cases/", name, "/"};
+        if (!file_exists({folder, "params.hex"}) || !file_exists({folder, "replica.hex"}) || !file_exists({folder, "setup.hex"})
+            || !file_exists({folder, "tdm.hex"}) || !file_exists({folder, "ping.hex"}) || !file_exists({folder, "writes.hex"})
+            || !file_exists({folder, "expect.hex"})) begin
+            check(0, $sformatf("case %s lacks one of its seven files", name));
+            return;
+        end
+        foreach (case_params[i])
+            case_params[i] = '0;
+        $readmemh({folder, "params.hex"}, case_params);
+        case_frame_count = int'(case_params[PARAM_FRAMES]);
+        case_setup_count = int'(case_params[PARAM_SETUP_WRITES]);
+        case_records = int'(case_params[PARAM_EXPECT_WORDS]) / 4;
+        case_ping_count = int'(case_params[PARAM_PINGS]);
+        case_replica_words = int'(case_params[PARAM_REPLICA_WORDS]);
+        case_write_count = int'(case_params[PARAM_STREAM_WRITES]);
+        if (case_frame_count < 2 || case_frame_count > MAX_FRAMES || case_setup_count > 64
+            || case_params[PARAM_EXPECT_WORDS] > MAX_WORDS || case_params[PARAM_EXPECT_WORDS] % 4 != 0
+            || case_ping_count > 64 || case_replica_words > 512 || case_write_count > MAX_WRITES) begin
+            check(0, $sformatf("case %s: params.hex is out of the bench's range", name));
+            return;
+        end
+        $readmemh({folder, "replica.hex"}, case_replica);
+        $readmemh({folder, "tdm.hex"}, case_frames, 0, case_frame_count - 1);
+        if (case_setup_count > 0)
+            $readmemh({folder, "setup.hex"}, case_setup, 0, case_setup_count - 1);
+        if (case_ping_count > 0)
+            $readmemh({folder, "ping.hex"}, case_pings, 0, case_ping_count - 1);
+        if (case_write_count > 0)
+            $readmemh({folder, "writes.hex"}, case_writes, 0, case_write_count - 1);
+        if (case_records > 0)
+            $readmemh({folder, "expect.hex"}, case_expect, 0, 4 * case_records - 1);
+        case_loaded = 1;
+        extend_watchdog(real'(case_frame_count) * FRAME_NS + 30.0e6);
+        $display("case %s: %0d frames, %0d records", name, case_frame_count, case_records);
+    endtask
+
+    task automatic compare_record(input logic [31:0] words [0:3]);
+        if (records_read >= case_records) begin
+            check(0, $sformatf("record %0d read, the case has %0d: %08h %08h %08h %08h",
+                               records_read, case_records, words[0], words[1], words[2], words[3]));
+        end else begin
+            for (int w = 0; w < 4; w++)
+                check(words[w] === case_expect[4 * records_read + w],
+                      $sformatf("record %0d word %0d is %08h, expected %08h", records_read, w, words[w], case_expect[4 * records_read + w]));
+        end
+        records_read++;
+    endtask
+
+    // drains the FIFO a record at a time, and checks irq and IRQ_PENDING when irq called for it
+    task automatic drain_fifo(input bit irq_driven);
+        logic [31:0] words [0:3];
+        int          level;
+        spi_lock();
+        spi_transfer({1'b0, REG_STATUS}, 1, 0, 0.0, 0);
+        level = int'(spi_rx[0][4:0]);
+        if (irq_driven) begin
+            check(level >= 4, $sformatf("irq is high with %0d words in the FIFO", level));
+            check(spi_rx[0][5] === 1'b1, "STATUS.IRQ_PENDING is clear with irq high");
+        end
+        check(level <= 16, $sformatf("FIFO_LEVEL reads %0d", level));
+        while (level >= 4) begin
+            spi_transfer({1'b0, REG_FIFO_DATA}, 4, 0, 0.0, 0);
+            for (int w = 0; w < 4; w++)
+                words[w] = spi_rx[w];
+            compare_record(words);
+            level -= 4;
+            if (level < 4) begin
+                spi_transfer({1'b0, REG_STATUS}, 1, 0, 0.0, 0);
+                level = int'(spi_rx[0][4:0]);
+            end
+        end
+        if (irq_driven && irq === 1'b1)
+            check(0, "irq still high with the FIFO empty");
+        spi_unlock();
+    endtask
+
+    task automatic record_reader();
+        reader_busy = 1;
+        while (reader_on) begin
+            wait (irq === 1'b1 || !reader_on);
+            if (!reader_on)
+                break;
+            drain_fifo(1);
+        end
+        reader_busy = 0;
+    endtask
+
+    task automatic setup_writes();
+        for (int i = 0; i < case_setup_count; i++)
+            reg_write(case_setup[i][38:32], case_setup[i][31:0]);
+    endtask
+
+    // each write begins when its frame begins, or when the one before it ends
+    task automatic stream_writes();
+        for (int i = 0; i < case_write_count; i++) begin
+            wait (tdm_case_current >= int'(case_writes[i][71:40]) || tdm_case_done);
+            reg_write(case_writes[i][38:32], case_writes[i][31:0]);
+        end
+    endtask
+
+    task automatic reload_replica_at(input int frame_index);
+        wait (tdm_case_current >= frame_index || tdm_case_done);
+        load_replica(0, case_replica_words);
+    endtask
+
+    // replica and setup writes after the chip reset, before the first frame
+    task automatic case_prologue(input bit hold_datapath);
+        if (hold_datapath)
+            reg_write(REG_CONTROL, DP_RESET);
+        load_replica(0, case_replica_words);
+        if (hold_datapath)
+            reg_write(REG_CONTROL, 32'h0);
+        setup_writes();
+    endtask
+
+    // streams the case from frame 0, reading records as irq rises, and checks the end state.
+    // reload_frame >= 0 writes the whole replica again from that frame on.
+    task automatic case_stream(input int reload_frame, input bit at_once);
+        logic [31:0] value;
+        records_read = 0;
+        reader_on = 1;
+        fork
+            record_reader();
+            stream_writes();
+        join_none
+        if (reload_frame >= 0)
+            fork
+                reload_replica_at(reload_frame);
+            join_none
+        tdm_start_case(at_once);
+        wait (tdm_case_done);
+
+        // the stream ends, then the host waits and drains the FIFO
+        wait_clk(5000);
+        reader_on = 0;
+        wait (!reader_busy);
+        drain_fifo(0);
+        check(records_read == case_records, $sformatf("%0d records read, %0d expected", records_read, case_records));
+        check(irq === 1'b0, "irq high with the FIFO empty at the end of the case");
+        reg_read(REG_SAMPLE_COUNT, value);
+        check(value === case_params[PARAM_SAMPLE_COUNT],
+              $sformatf("SAMPLE_COUNT is %0d, expected %0d", value, case_params[PARAM_SAMPLE_COUNT]));
+        reg_read(REG_PING_TIME, value);
+        check(value === case_params[PARAM_PING_TIME],
+              $sformatf("PING_TIME is %0d, expected %0d", value, case_params[PARAM_PING_TIME]));
+        reg_read(REG_COUNTERS, value);
+        check(value[23:0] === case_params[PARAM_COUNTERS][23:0],
+              $sformatf("COUNTERS bits 23:0 are %06h, expected %06h", value[23:0], case_params[PARAM_COUNTERS][23:0]));
+        check_cycle_registers(case_records > 0);
+    endtask
+
+    task automatic check_cycle_registers(input bit steered);
+        logic [31:0] frame_cycles;
+        logic [31:0] steer_cycles;
+        reg_read(REG_FRAME_CYCLES, frame_cycles);
+        reg_read(REG_STEER_CYCLES, steer_cycles);
+        check(frame_cycles[15:0] <= CORR_CYCLES_MAX,
+              $sformatf("FRAME_CYCLES largest %0d, over %0d", frame_cycles[15:0], CORR_CYCLES_MAX));
+        check(frame_cycles[15:0] >= LANE_CYCLES_MIN && frame_cycles[31:16] <= frame_cycles[15:0],
+              $sformatf("FRAME_CYCLES %08h: largest below %0d or last above largest", frame_cycles, LANE_CYCLES_MIN));
+        check(steer_cycles[15:0] <= STEER_CYCLES_MAX,
+              $sformatf("STEER_CYCLES largest %0d, over %0d", steer_cycles[15:0], STEER_CYCLES_MAX));
+        check(steer_cycles[31:16] <= steer_cycles[15:0], $sformatf("STEER_CYCLES %08h: last above largest", steer_cycles));
+        if (steered)
+            check(steer_cycles[15:0] > 0, "STEER_CYCLES is 0 after a decoded burst");
+        corr_cycles_seen = int'(frame_cycles[15:0]);
+        steer_cycles_seen = int'(steer_cycles[15:0]);
+    endtask
