@@ -119,15 +119,18 @@ if {$test_modes} {
     set_false_path -hold -from [get_ports rst_n]
 }
 
-# crossings between the real clocks, bounded to one clk period, the fastest destination
+# register-to-register crossings between the real clocks, bounded to one clk period, the fastest destination;
+# pins keep the budgets above
 if {$::sdc_mode ne "shift"} {
     foreach launch {clk tdm_bclk jtag_tck} {
         foreach capture {clk tdm_bclk jtag_tck} {
             if {$launch eq $capture} continue
+            set launch_registers [all_registers -clock $launch]
+            set capture_registers [all_registers -clock $capture]
             # synchronizers, toggle-qualified samples and reset releases between asynchronous clocks
-            set_max_delay 8.333 -ignore_clock_latency -from [get_clocks $launch] -to [get_clocks $capture]
+            set_max_delay 8.333 -ignore_clock_latency -from $launch_registers -to $capture_registers
             # no hold check between asynchronous clocks
-            set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
+            set_false_path -hold -from $launch_registers -to $capture_registers
         }
     }
 }
