@@ -55,6 +55,7 @@ module bank_port (
 
     sram_bank u_sram (
         .clk(clk),
+        .rst_n(bist_rst_n),
         .men(macro_men),
         .wen(macro_wen),
         .ren(macro_ren),

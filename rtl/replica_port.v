@@ -63,6 +63,7 @@ module replica_port (
 
     sram_replica u_sram (
         .clk(clk),
+        .rst_n(rst_n),
         .men(macro_men),
         .wen(macro_wen),
         .ren(macro_ren),

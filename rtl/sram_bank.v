@@ -1,5 +1,6 @@
 module sram_bank (
     input  wire        clk,
+    input  wire        rst_n,
     input  wire        men,
     input  wire        wen,
     input  wire        ren,
@@ -35,11 +36,12 @@ module sram_bank (
     );
 
     // the macro allows no operation in the cycle before or after A_BIST_EN changes
+    // the check waits for the chip reset, because the registers hold random values before it
     property bist_en_quiet;
-        @(posedge clk) (bist_en != $past(bist_en)) |-> (!($past(men) || $past(bist_men) || men || bist_men));
+        @(posedge clk) disable iff (!rst_n) (bist_en != $past(bist_en)) |-> (!($past(men) || $past(bist_men) || men || bist_men));
     endproperty
     property bist_en_quiet_after;
-        @(posedge clk) ($past(bist_en) != $past(bist_en, 2)) |-> (!(men || bist_men));
+        @(posedge clk) disable iff (!rst_n) ($past(bist_en) != $past(bist_en, 2)) |-> (!(men || bist_men));
     endproperty
     assert property (bist_en_quiet);
     assert property (bist_en_quiet_after);
