@@ -138,7 +138,7 @@ All registers are 32 bits wide. Unlisted bits read as 0 and ignore writes. Unlis
      - STATUS
      - R, W1C
      - 0x00000000
-     - 4:0 FIFO_LEVEL (words), 5 IRQ_PENDING, 6 BIST_ACTIVE, 7 REPLICA_REFUSED (sticky, write 1 to clear), 10:8 DETECT_STATE (0 IDLE, 1 SEARCH, 2 UP_TRACK, 3 DOWN_WINDOW, 4 DECODE)
+     - 4:0 FIFO_LEVEL (words), 5 IRQ_PENDING (the FIFO is not empty, whatever IRQ_ENABLE says), 6 BIST_ACTIVE, 7 REPLICA_REFUSED (sticky, write 1 to clear), 10:8 DETECT_STATE (0 IDLE, 1 SEARCH, 2 UP_TRACK, 3 DOWN_WINDOW, 4 DECODE)
    * - 0x03
      - THRESHOLD
      - RW
@@ -210,7 +210,7 @@ All registers are 32 bits wide. Unlisted bits read as 0 and ignore writes. Unlis
      - 
      - 15:0 running peak magnitude, 24:16 its ring address, of the channel and replica that PEAK_SELECT names
 
-``irq`` is high while IRQ_ENABLE is set and the FIFO is not empty.
+``irq`` is high while IRQ_ENABLE is set and the FIFO is not empty. It is registered, so it follows the FIFO one cycle later.
 
 Results FIFO
 ------------
@@ -269,7 +269,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary-sc
      - BYPASS
      - 1 bit
 
-``jtag_tdo`` changes on the rising edge of ``jtag_tck``, not on the falling edge as the standard requires, because the 45 ns output budget cannot be met from the falling edge. A tester that samples on the next rising edge sees the same bit. ``jtag_tdo`` is driven only in Shift-IR and Shift-DR.
+``jtag_tdo`` changes on the rising edge of ``jtag_tck``, not on the falling edge as the standard requires, because the 45 ns output budget cannot be met from the falling edge. A tester that samples on the next rising edge sees the same bit. ``jtag_tdo`` is driven only in Shift-IR and Shift-DR. The TAP leaves reset on the second rising edge of ``jtag_tck`` after ``jtag_trst_n`` rises, so a tester may start its first scan on the third. Test-Logic-Reset clears the BIST start level.
 
 Collisions
 ----------
