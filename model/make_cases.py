@@ -24,8 +24,9 @@ SEARCH_ENABLE = 0x1
 IRQ_ENABLE = 0x8
 
 SNR_DB = 12.0
-LEAD = 60.0
-TAIL = 50
+LEAD = 20.0
+GAP = 8.0
+TAIL = 20
 
 # above the chirp replicas' response to a payload, below a path at half the burst's peak
 CASE_THRESHOLD = 0x0900
@@ -46,23 +47,25 @@ def setup_writes(sound_speed, control):
 
 
 def sample_frames(samples):
-    return 2 * samples
+    return 2 * int(samples)
 
 
 def ping_frame(sample):
     """Odd frame whose ping makes PING_TIME read `sample`."""
-    return 2 * sample + 1
+    return 2 * int(sample) + 1
 
 
 class Case:
-    def __init__(self, name, samples, bursts, pings, seed, sound_speed=scene.SOUND_SPEED,
+    def __init__(self, name, samples, bursts, pings, seed, records, sound_speed=scene.SOUND_SPEED,
                  control=SEARCH_ENABLE | IRQ_ENABLE, replica_loaded=scene.REPLICA_WORDS, stream_writes=()):
         self.name = name
         self.frames = sample_frames(samples)
         self.bursts = bursts
         self.pings = pings
         self.seed = seed
+        self.records = records
         self.setup = setup_writes(sound_speed, control)
+        self.control = control
         self.replica_loaded = replica_loaded
         self.stream_writes = list(stream_writes)
 
@@ -73,63 +76,54 @@ def random_phase(rng):
 
 def workload():
     rng = np.random.default_rng(101)
-    burst = scene.Burst(LEAD, 0x0F3A2C51,
-                        [scene.Path(degrees(135.0), degrees(40.0), phase=random_phase(rng))],
-                        doppler=1.0e-3)
-    return Case("workload", burst.end() + TAIL, [burst], [ping_frame(10)], seed=102)
+    paths = [
+        scene.Path(degrees(220.0), degrees(30.0), amplitude=0.6, phase=random_phase(rng)),
+        scene.Path(degrees(20.0), degrees(65.0), amplitude=1.0, delay=12.0, phase=random_phase(rng)),
+    ]
+    burst = scene.Burst(LEAD, 0x0F3A2C51, paths, doppler=1.0e-3)
+    between = LEAD + scene.CHIRP_SAMPLES + scene.CHIRP_SAMPLES // 2
+    return Case("workload", burst.end() + TAIL, [burst], [ping_frame(10), ping_frame(between)],
+                seed=102, records=1)
 
 
 def bearing():
     rng = np.random.default_rng(201)
     speed = 1450.0
-    directions = [(312.0, 5.0), (75.0, 38.0), (200.0, 71.0)]
-    frames = [0x1C20A001, 0x02589E47, 0x7FFF0003]
+    directions = [(312.0, 5.0), (160.0, 50.0)]
+    frames = [0x1C20A001, 0x02589E47]
     bursts = []
     pings = []
     arrival = LEAD
     for (azimuth, elevation), frame in zip(directions, frames):
         path = scene.Path(degrees(azimuth), degrees(elevation), phase=random_phase(rng))
         bursts.append(scene.Burst(arrival, frame, [path], sound_speed=speed))
-        pings.append(ping_frame(int(arrival) - 40))
-        arrival = bursts[-1].end() + 40.0
-    return Case("bearing", bursts[-1].end() + TAIL, bursts, pings, seed=202, sound_speed=speed)
-
-
-def second_max():
-    rng = np.random.default_rng(301)
-    paths = [
-        scene.Path(degrees(220.0), degrees(30.0), amplitude=0.6, phase=random_phase(rng)),
-        scene.Path(degrees(20.0), degrees(65.0), amplitude=1.0, delay=12.0, phase=random_phase(rng)),
-    ]
-    burst = scene.Burst(LEAD, 0x5A5AC3E1, paths)
-    return Case("second_max", burst.end() + TAIL, [burst], [ping_frame(10)], seed=302)
-
-
-def ping_between():
-    rng = np.random.default_rng(401)
-    burst = scene.Burst(LEAD, 0x00400102,
-                        [scene.Path(degrees(260.0), degrees(55.0), phase=random_phase(rng))],
-                        doppler=-0.7e-3)
-    between = int(LEAD) + 383 + 192
-    return Case("ping_between", burst.end() + TAIL, [burst], [ping_frame(10), ping_frame(between)], seed=402)
+        pings.append(ping_frame(max(arrival - 4, 10)))
+        arrival = bursts[-1].end() + GAP
+    return Case("bearing", bursts[-1].end() + TAIL, bursts, pings, seed=202, records=2, sound_speed=speed)
 
 
 def search_off():
     rng = np.random.default_rng(501)
-    first = scene.Burst(LEAD, 0x11112222,
-                        [scene.Path(degrees(10.0), degrees(45.0), phase=random_phase(rng))])
-    second_arrival = float(first.end() + 10)
-    second = scene.Burst(second_arrival, 0x33334444,
-                         [scene.Path(degrees(290.0), degrees(25.0), phase=random_phase(rng))])
-    half = scene.CHIRP_SAMPLES // 2
-    replica = scene.replica_words()
-    load_frame = sample_frames(first.end() + 2)
-    writes = [(load_frame, REPLICA_ADDR, half)]
-    writes += [(load_frame, REPLICA_DATA, int(replica[word])) for word in range(half, scene.CHIRP_SAMPLES)]
-    enable_sample = int(second_arrival) + 100
-    writes.append((sample_frames(enable_sample), CONTROL, SEARCH_ENABLE | IRQ_ENABLE))
-    return Case("search_off", second.end() + TAIL, [first, second], [ping_frame(10), ping_frame(int(second_arrival) - 4)],
-                seed=502, control=IRQ_ENABLE, replica_loaded=half, stream_writes=writes)
+    burst = scene.Burst(LEAD, 0x11112222,
+                        [scene.Path(degrees(100.0), degrees(45.0), phase=random_phase(rng))])
+    return Case("search_off", burst.end() + TAIL, [burst], [ping_frame(10)], seed=502, records=0,
+                control=IRQ_ENABLE, replica_loaded=scene.CHIRP_SAMPLES // 2)
+
+
+def tdm_reset():
+    rng = np.random.default_rng(601)
+    lead = 30.0
+    burst = scene.Burst(lead, 0x33334444,
+                        [scene.Path(degrees(250.0), degrees(20.0), phase=random_phase(rng))])
+    control = SEARCH_ENABLE | IRQ_ENABLE
+    quiet = 31
+    chirp = sample_frames(lead + 40)
+    writes = []
+    for frame in (quiet, chirp):
+        writes.append((frame, CONTROL, control | queich.TDM_RESET))
+        writes.append((frame + 2, CONTROL, control))
+    return Case("tdm_reset", burst.end() + TAIL, [burst], [ping_frame(10)], seed=602, records=1,
+                stream_writes=writes)
 
 
 def write_hex(path, lines, width):
@@ -163,7 +157,7 @@ def write_case(case, frames, result):
         len(case.pings),
         case.replica_loaded,
         len(case.stream_writes),
-        case.frames // 2,
+        result.sample_count,
         result.ping_time,
         result.counters,
     ]
@@ -177,21 +171,34 @@ def write_case(case, frames, result):
     write_hex(os.path.join(folder, "expect.hex"), expect, 8)
 
 
-def build(case):
+def build(case, slots_kept=queich.SLOTS_BEFORE_WRITE):
     frames = scene.render(case.frames, case.bursts, SNR_DB, case.seed)
     replica = scene.replica_words()
-    result = queich.run(frames, replica, case.setup, case.pings,
-                        stream_writes=case.stream_writes, replica_loaded=case.replica_loaded)
+    result = queich.run(frames, replica, case.setup, case.pings, stream_writes=case.stream_writes,
+                        replica_loaded=case.replica_loaded, slots_kept=slots_kept)
+    if len(result.records) != case.records:
+        raise RuntimeError("%s: %d records, %d planned" % (case.name, len(result.records), case.records))
     return frames, result
 
 
+def check_write_timing(case, result):
+    """A write landing one slot earlier or later must not change the outcome."""
+    if not any(address == CONTROL for _, address, _ in case.stream_writes):
+        return
+    for slots in (queich.SLOTS_BEFORE_WRITE - 1, queich.SLOTS_BEFORE_WRITE + 1):
+        _, other = build(case, slots)
+        if other.records != result.records or other.sample_count != result.sample_count:
+            raise RuntimeError("%s depends on the slot at which its writes land" % case.name)
+
+
 def all_cases():
-    return [workload(), bearing(), second_max(), ping_between(), search_off()]
+    return [workload(), bearing(), search_off(), tdm_reset()]
 
 
 def main():
     for case in all_cases():
         frames, result = build(case)
+        check_write_timing(case, result)
         write_case(case, frames, result)
         print("%-13s %6d frames %2d records" % (case.name, case.frames, len(result.records)))
 

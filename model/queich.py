@@ -2,7 +2,9 @@
 
 Time runs in baseband samples. Step n is the detector's step at the
 frame_done of sample n, which comes before sample n + 1 is written, so
-SAMPLE_COUNT then reads n + 1.
+SAMPLE_COUNT then reads n + 1. Streamed frames are numbered as the testbench
+sends them, and captured frames as the capture counts them, which differ
+once a TDM reset has lost frames.
 """
 
 import numpy as np
@@ -23,6 +25,7 @@ BEARING_SCALE = 0x0A
 EQ_CONFIG = 0x0B
 
 SEARCH_ENABLE = 0x1
+TDM_RESET = 0x4
 
 DEFAULT_THRESHOLD = 0x0400
 DEFAULT_DETECT = 0x2008
@@ -36,20 +39,63 @@ MASK32 = 0xFFFFFFFF
 # a write made while streaming is applied this many samples after its frame
 WRITE_MARGIN = 20
 
+# a one-word SPI write started with its frame lands about 50 bit clocks in, after slots 0 and 1
+SLOTS_BEFORE_WRITE = 2
+
 
 def bearing_scale(sound_speed):
     return bearing_unit.scale_for_sound_speed(sound_speed)
 
 
 def ping_time(pings, samples):
-    """PING_TIME at each step: a ping at odd frame p reads (p - 1) / 2 and is current from step (p - 3) / 2 on."""
+    """PING_TIME at each step: a ping at odd captured frame p reads (p - 1) / 2 and is current from step (p - 3) / 2 on."""
     value = np.zeros(samples, dtype=np.int64)
     for frame in sorted(pings):
         if frame % 2 != 1:
-            raise ValueError("ping frames must be odd")
+            raise ValueError("ping frames must be odd in the capture's count")
         first = max((frame - 3) // 2, 0)
         value[first:] = (frame - 1) // 2
     return value
+
+
+def tdm_resets(setup, stream_writes):
+    """(set, clear) streamed frames of each TDM reset made while streaming."""
+    control = 0
+    for address, data in setup:
+        if address == CONTROL:
+            control = data
+    if control & TDM_RESET:
+        raise ValueError("TDM_RESET must be clear when streaming starts")
+    resets = []
+    start = None
+    for frame, address, data in stream_writes:
+        if address != CONTROL:
+            continue
+        if data & TDM_RESET and start is None:
+            start = frame
+        elif not data & TDM_RESET and start is not None:
+            resets.append((start, frame))
+            start = None
+    if start is not None:
+        raise ValueError("a TDM reset must end within the stream")
+    return resets
+
+
+def captured_frames(frames, resets, slots_kept=SLOTS_BEFORE_WRITE):
+    """TDM frames as the capture receives them, and the captured frame of each streamed frame.
+
+    A reset set in frame F and cleared in frame G keeps the first slots_kept
+    slots of frame F, completes it with zeros, and loses frames F + 1 to G.
+    A lost frame maps to the next captured one.
+    """
+    frames = np.array(frames, dtype=np.int64)
+    kept = np.ones(len(frames), dtype=bool)
+    for start, end in resets:
+        for line in range(4):
+            frames[start, 4 * line + slots_kept:4 * line + 4] = 0
+        kept[start + 1:end + 1] = False
+    index = np.cumsum(kept) - kept
+    return frames[kept], index
 
 
 class Result:
@@ -64,7 +110,7 @@ class Result:
         self.sample_count = 0
 
 
-def register_timeline(setup, stream_writes, samples):
+def register_timeline(setup, stream_writes, samples, index):
     """Register values per step, and the step from which the replica holds all 384 taps."""
     registers = {
         CONTROL: 0,
@@ -78,13 +124,13 @@ def register_timeline(setup, stream_writes, samples):
     control = np.full(samples, registers[CONTROL], dtype=np.int64)
     for frame, address, data in stream_writes:
         if address == CONTROL:
-            control[frame // 2 + WRITE_MARGIN:] = data
+            control[index[frame] // 2 + WRITE_MARGIN:] = data
         elif address not in (REPLICA_ADDR, REPLICA_DATA):
             raise ValueError("only CONTROL and replica writes may be made while streaming")
     return registers, control
 
 
-def replica_complete_step(replica_loaded, stream_writes, samples):
+def replica_complete_step(replica_loaded, stream_writes, samples, index):
     written = set(range(min(replica_loaded, RING)))
     address = replica_loaded % RING
     if len(written) >= TAPS and all(word in written for word in range(TAPS)):
@@ -96,27 +142,29 @@ def replica_complete_step(replica_loaded, stream_writes, samples):
             written.add(address)
             address = (address + 1) % RING
             if all(word in written for word in range(TAPS)):
-                return frame // 2 + WRITE_MARGIN
+                return index[frame] // 2 + WRITE_MARGIN
     return samples
 
 
-def run(frames, replica, setup, pings, stream_writes=(), replica_loaded=RING):
+def run(frames, replica, setup, pings, stream_writes=(), replica_loaded=RING, slots_kept=SLOTS_BEFORE_WRITE):
     """Expected results of a case.
 
-    frames: TDM samples [T, 16] from frame 0 after the chip reset.
+    frames: TDM samples [T, 16], streamed frame 0 being the first after the chip reset.
     replica: the 512 replica words as finally loaded.
     setup: (address, data) writes before streaming.
-    pings: odd TDM frames at which ping_sync rises.
+    pings: streamed frames at which ping_sync rises.
     stream_writes: (frame, address, data) writes while streaming.
     replica_loaded: words 0 .. replica_loaded - 1 are loaded before streaming.
+    slots_kept: slots of its frame that a TDM reset write lets through.
     """
     result = Result()
-    i, q = capture_unit.capture(frames)
+    received, index = captured_frames(frames, tdm_resets(setup, stream_writes), slots_kept)
+    i, q = capture_unit.capture(received)
     samples = len(i)
     step = np.arange(samples)
 
-    registers, control = register_timeline(setup, stream_writes, samples)
-    complete = replica_complete_step(replica_loaded, stream_writes, samples)
+    registers, control = register_timeline(setup, stream_writes, samples, index)
+    complete = replica_complete_step(replica_loaded, stream_writes, samples, index)
     search = ((control & SEARCH_ENABLE) != 0) & (step >= FILL_SAMPLES - 1)
     if np.any(search & (step < complete)):
         raise ValueError("the case searches before its replica is complete")
@@ -125,7 +173,8 @@ def run(frames, replica, setup, pings, stream_writes=(), replica_loaded=RING):
     up_mag, dn_mag, down_values = correlator.frame_results(sums)
     up = up_mag.max(axis=1)
     down = dn_mag.max(axis=1)
-    pings_now = ping_time(pings, samples)
+    captured_pings = [int(index[frame]) for frame in pings]
+    pings_now = ping_time(captured_pings, samples)
 
     threshold = registers[THRESHOLD] & 0xFFFF
     fall_count = registers[DETECT] & 0xFF
@@ -166,6 +215,6 @@ def run(frames, replica, setup, pings, stream_writes=(), replica_loaded=RING):
     result.bearing_starts = detected["bearing_starts"]
     result.missed = detected["missed"]
     result.sample_count = samples
-    result.ping_time = (max(pings) - 1) // 2 if pings else 0
+    result.ping_time = (max(captured_pings) - 1) // 2 if pings else 0
     result.counters = min(len(detected["missed"]), 255) << 16
     return result
