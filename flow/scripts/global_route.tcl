@@ -1,0 +1,49 @@
+source [file join [file dirname [info script]] load.tcl]
+load_stage
+
+# Metal2 crowding slows detailed routing most, so it keeps the largest reserve
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
+
+global_route -allow_congestion -congestion_report_file $::env(REPORTS)/congestion.rpt -verbose
+
+# overflow markers in the channels, the corridor and the west strip, in um from the core's south-west corner
+set regions {
+  channel_a   {371 191 2000 341}
+  channel_b   {371 743 2000 893}
+  corridor    {1155 0 1215 1085}
+  west_strip  {0 0 371 1100}
+  north_band  {0 1100 2000 2000}
+}
+set core_x [dbu [[core_box] xMin]]
+set core_y [dbu [[core_box] yMin]]
+set markers {}
+set report [open $::env(REPORTS)/congestion.rpt]
+foreach line [split [read $report] \n] {
+  if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+    lappend markers [list [expr {($x1 + $x2) / 2 - $core_x}] [expr {($y1 + $y2) / 2 - $core_y}]]
+  }
+}
+close $report
+set summary [open $::env(REPORTS)/congestion_regions.txt w]
+dict for {region box} $regions {
+  lassign $box x1 y1 x2 y2
+  set count 0
+  foreach marker $markers {
+    lassign $marker x y
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+      incr count
+    }
+  }
+  puts $summary [format "%-12s %6d overflow markers" $region $count]
+  puts "FLOW-CONGESTION $region $count"
+}
+close $summary
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -digits 2
+
+save_stage

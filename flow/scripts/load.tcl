@@ -1,0 +1,93 @@
+proc read_views {} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc load_stage { {with_sdc 1} } {
+  read_views
+  read_db $::env(STAGE_IN)
+  if {$with_sdc} {
+    read_sdc $::env(FLOW_SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  }
+}
+
+proc save_stage {} {
+  write_db $::env(STAGE_OUT)
+}
+
+proc stage_fail { message } {
+  puts "FLOW-FAIL $message"
+  exit 1
+}
+
+proc top_block {} {
+  return [ord::get_db_block]
+}
+
+proc um { value } {
+  return [[top_block] micronsToDbu $value]
+}
+
+proc dbu { value } {
+  return [expr {double($value) / [[top_block] getDbUnitsPerMicron]}]
+}
+
+proc core_box {} {
+  return [[top_block] getCoreArea]
+}
+
+proc insts_of_master { pattern } {
+  set found {}
+  foreach inst [[top_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc pad_net { pad pin } {
+  set iterm [[[top_block] findInst $pad] findITerm $pin]
+  return [$iterm getNet]
+}
+
+proc unit_of { name } {
+  if {![string match u_core/* $name]} {
+    return top
+  }
+  set unit u_core
+  regexp {^u_core/(g_[a-z]+\\?\[\d+\\?\]|u_[A-Za-z0-9_]+)} $name -> unit
+  regsub -all {\\} $unit {} unit
+  return $unit
+}
+
+proc report_units { file_name } {
+  set counts {}
+  foreach inst [[top_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match CORE* [$master getType]]} {
+      continue
+    }
+    set unit [unit_of [$inst getName]]
+    set area [expr {[dbu [$master getWidth]] * [dbu [$master getHeight]]}]
+    if {![dict exists $counts $unit]} {
+      dict set counts $unit {0 0.0}
+    }
+    lassign [dict get $counts $unit] count total
+    dict set counts $unit [list [incr count] [expr {$total + $area}]]
+  }
+  set report [open $file_name w]
+  set cells 0
+  foreach unit [lsort [dict keys $counts]] {
+    lassign [dict get $counts $unit] count total
+    puts $report [format "%-16s %7d cells %10.0f um2" $unit $count $total]
+    incr cells $count
+  }
+  puts $report [format "%-16s %7d cells" total $cells]
+  close $report
+}

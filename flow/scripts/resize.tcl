@@ -1,0 +1,12 @@
+source [file join [file dirname [info script]] load.tcl]
+load_stage
+
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+# slew, capacitance and fanout repair, then one tie cell per load
+repair_design
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+
+save_stage
