@@ -121,6 +121,9 @@
         end
 
     // all resets together from the power-on state, each released at a random time past its minimum
+    bit chip_released;
+    bit tap_released;
+
     task automatic power_on_reset();
         real chip_ns;
         real tap_ns;
@@ -129,12 +132,16 @@
         jtag_trst_n = 0;
         chip_ns = CHIP_RESET_NS + real'($urandom_range(0, 200000)) / 1000.0;
         tap_ns = TAP_RESET_NS + real'($urandom_range(0, 200000)) / 1000.0;
+        chip_released = 0;
+        tap_released = 0;
+        // join_none and a wait, because Verilator's split output loses a blocking join's state
         fork
             begin
                 #(chip_ns);
                 rst_n = 1;
                 outputs_judged = 1;
                 after_chip_reset();
+                chip_released = 1;
             end
             begin
                 tck_users++;
@@ -142,8 +149,10 @@
                 jtag_trst_n = 1;
                 tap_after_reset();
                 tck_users--;
+                tap_released = 1;
             end
-        join
+        join_none
+        wait (chip_released && tap_released);
     endtask
 
     // chip reset at its minimum length in mid-traffic, with rst_n rising at release_at if that is late enough

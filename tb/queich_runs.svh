@@ -84,6 +84,11 @@
     endtask
 
     // BIST entered and left with every lane busy
+    bit bist_finished;
+    bit host_finished;
+    bit read_finished;
+    bit scan_finished;
+
     task automatic run_bist();
         logic [31:0] value;
         logic [9:0]  status;
@@ -110,10 +115,19 @@
         check(value[31:16] >= LANE_CYCLES_MIN, $sformatf("FRAME_CYCLES %08h before BIST: no frame has run", value));
         wait_clk($urandom_range(0, 2500));
 
+        bist_finished = 0;
+        host_finished = 0;
         fork
-            bist_run(cycles, status);
-            bist_host_traffic();
-        join
+            begin
+                bist_run(cycles, status);
+                bist_finished = 1;
+            end
+            begin
+                bist_host_traffic();
+                host_finished = 1;
+            end
+        join_none
+        wait (bist_finished && host_finished);
         bist_check(cycles, status, 1);
         reg_read(REG_STATUS, value);
         check(value[6] === 1'b0, "STATUS.BIST_ACTIVE still set after done");
@@ -291,10 +305,19 @@
             fork
                 begin
                     logic [31:0] ignored;
+                    read_finished = 0;
+                    scan_finished = 0;
                     fork
-                        reg_read(REG_ID, ignored);
-                        tap_expect_bypass("scan across a chip reset");
-                    join
+                        begin
+                            reg_read(REG_ID, ignored);
+                            read_finished = 1;
+                        end
+                        begin
+                            tap_expect_bypass("scan across a chip reset");
+                            scan_finished = 1;
+                        end
+                    join_none
+                    wait (read_finished && scan_finished);
                     side_traffic_running = 0;
                 end
             join_none
