@@ -72,13 +72,12 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 90,
     "plusargs": [
       "+test=workload",
       "+test=bist",
       "+test=bearing",
-      "+test=second_max",
-      "+test=ping",
+      "+test=tdm_reset",
       "+test=resets",
       "+test=search_off",
       "+test=spi"

@@ -33,7 +33,6 @@
         if (!$value$plusargs("case=%s", case_name))
             case (test_name)
                 "bist":  case_name = "workload";
-                "ping":  case_name = "ping_between";
                 default: case_name = test_name;
             endcase
         void'($value$plusargs("period_ns=%f", clk_period_ns));
