@@ -1,0 +1,89 @@
+PYTHON ?= python3
+CHECKS_OUT = build/checks
+CHECK_OPENROAD = timeout 600 openroad -exit -no_init -threads 2
+
+.PHONY: own-checks own-checks-fails scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails \
+        hold-share hold-share-fails accumulator-loop accumulator-loop-synth accumulator-loop-fails
+
+own-checks: scan-shift reset-xcheck hold-share accumulator-loop
+
+own-checks-fails: scan-shift-fails reset-xcheck-fails hold-share-fails accumulator-loop-fails
+
+# a fails target passes only when its check fails on a broken copy of the current input
+define expect_failure
+	@if $(1) > $(2) 2>&1; then tail -5 $(2); echo "$@: the check passed on a bad input"; exit 1; \
+	elif ! grep -q ": FAIL " $(2); then tail -5 $(2); echo "$@: the check stopped without a verdict"; exit 1; \
+	else grep -h ": FAIL " $(2); echo "$@: the check failed as it must"; fi
+endef
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --out $(CHECKS_OUT)/scan_shift
+
+# one scan flop loses its scan enable
+scan-shift-fails:
+	$(PYTHON) scripts/scan_shift.py --write-netlist $(CHECKS_OUT)/scan_shift_bad/good.v
+	sed "0,/\.SCE([^)]*)/s//.SCE(1'b0)/" $(CHECKS_OUT)/scan_shift_bad/good.v > $(CHECKS_OUT)/scan_shift_bad/bad.v
+	! cmp -s $(CHECKS_OUT)/scan_shift_bad/good.v $(CHECKS_OUT)/scan_shift_bad/bad.v
+	$(call expect_failure,$(PYTHON) scripts/scan_shift.py --netlist $(CHECKS_OUT)/scan_shift_bad/bad.v \
+	  --out $(CHECKS_OUT)/scan_shift_bad,$(CHECKS_OUT)/scan_shift_bad/check.log)
+
+reset-xcheck:
+	$(PYTHON) scripts/reset_xcheck.py --out $(CHECKS_OUT)/reset_xcheck
+
+# the host's CONTROL.IRQ_ENABLE register loses its reset
+reset-xcheck-fails:
+	mkdir -p $(CHECKS_OUT)/reset_xcheck_bad
+	sed "/control_q\[3\][^ ]*_DFF/,/;/ s/\.RESET_B([^)]*)/.RESET_B(1'b1)/" \
+	  $$($(PYTHON) scripts/reset_xcheck.py --which) > $(CHECKS_OUT)/reset_xcheck_bad/bad.v
+	grep -q "RESET_B(1'b1)" $(CHECKS_OUT)/reset_xcheck_bad/bad.v
+	$(call expect_failure,$(PYTHON) scripts/reset_xcheck.py --netlist $(CHECKS_OUT)/reset_xcheck_bad/bad.v \
+	  --out $(CHECKS_OUT)/reset_xcheck_bad,$(CHECKS_OUT)/reset_xcheck_bad/check.log)
+
+hold-share:
+	$(CHECK_OPENROAD) scripts/hold_share.tcl || { echo "hold_share: FAIL openroad stopped or timed out"; exit 1; }
+
+# delay cells named as the resizer names hold buffers, a tenth of the cell area, added to the latest database
+define hold_share_bad
+source scripts/stage_database.tcl
+read_db [latest_database]
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set dbu [$$block getDbUnitsPerMicron]
+set area 0.0
+foreach inst [$$block getInsts] {
+  set type [[$$inst getMaster] getType]
+  if {[string match CORE* $$type] && $$type ne "CORE_SPACER"} {
+    set area [expr {$$area + double([[$$inst getMaster] getWidth]) * [[$$inst getMaster] getHeight] / $$dbu / $$dbu}]
+  }
+}
+set each [expr {double([$$master getWidth]) * [$$master getHeight] / $$dbu / $$dbu}]
+for {set i 0} {$$i < int(0.1 * $$area / $$each)} {incr i} {
+  odb::dbInst_create $$block $$master hold[expr {900000 + $$i}]
+}
+write_db $(CHECKS_OUT)/hold_share_bad/bad.odb
+endef
+
+# the recipe's lines are all expanded before the first runs, so the folder is made during expansion
+hold-share-fails:
+	$(shell mkdir -p $(CHECKS_OUT)/hold_share_bad)$(file >$(CHECKS_OUT)/hold_share_bad/make_bad.tcl,$(hold_share_bad))
+	$(CHECK_OPENROAD) $(CHECKS_OUT)/hold_share_bad/make_bad.tcl > $(CHECKS_OUT)/hold_share_bad/make_bad.log 2>&1
+	$(call expect_failure,HOLD_DB=$(CHECKS_OUT)/hold_share_bad/bad.odb $(CHECK_OPENROAD) \
+	  scripts/hold_share.tcl,$(CHECKS_OUT)/hold_share_bad/check.log)
+
+accumulator-loop:
+	$(CHECK_OPENROAD) scripts/accumulator_loop.tcl || { echo "accumulator_loop: FAIL openroad stopped or timed out"; exit 1; }
+
+SYNTH_NETLIST = $(firstword $(wildcard build/flow/results/ihp-sg13g2/queich_usbl/base/1_synth.v \
+                                       build/flow/results/ihp-sg13g2/queich_usbl/base/1_2_yosys.v))
+
+accumulator-loop-synth:
+	ACC_NETLIST="$(SYNTH_NETLIST)" $(CHECK_OPENROAD) scripts/accumulator_loop.tcl \
+	  || { echo "accumulator_loop: FAIL openroad stopped or timed out"; exit 1; }
+
+# a two-cycle path on every register, which the required times must show
+accumulator-loop-fails:
+	mkdir -p $(CHECKS_OUT)/accumulator_loop_bad
+	printf 'source %s\nset_multicycle_path 2 -setup -to [all_registers]\n' $(CURDIR)/constraints/func.sdc \
+	  > $(CHECKS_OUT)/accumulator_loop_bad/multicycle.sdc
+	$(call expect_failure,ACC_SDC=$(CHECKS_OUT)/accumulator_loop_bad/multicycle.sdc $(CHECK_OPENROAD) \
+	  scripts/accumulator_loop.tcl,$(CHECKS_OUT)/accumulator_loop_bad/check.log)

@@ -1,0 +1,40 @@
+set ::project_root [file dirname [file dirname [file normalize [info script]]]]
+set ::flow_results [file join $::project_root build/flow/results/ihp-sg13g2/queich_usbl/base]
+
+# stage order: 3_1_gpl < 3_place < 4_cts < 6_final
+proc stage_key { name } {
+  if {![regexp {^(\d+)_(?:(\d+)_)?[A-Za-z]} $name -> major minor]} {
+    return -1
+  }
+  if {$minor eq ""} {
+    set minor 100
+  }
+  return [expr {$major * 1000 + $minor}]
+}
+
+# The flow's own stage outputs, so that experiments left in the results folder are never read.
+proc stage_names {} {
+  set names {6_final}
+  set handle [open [file join $::project_root flow/stages.mk]]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\$\(RESULTS\)/([0-9][^:/ ]*)\.odb:} $line -> name]} {
+      lappend names $name
+    }
+  }
+  close $handle
+  return $names
+}
+
+proc latest_database { {at_least ""} } {
+  set best ""
+  set best_key -1
+  foreach name [stage_names] {
+    set key [stage_key $name]
+    set path [file join $::flow_results $name.odb]
+    if {$key > $best_key && [file exists $path] && ($at_least eq "" || $key >= [stage_key $at_least])} {
+      set best $path
+      set best_key $key
+    }
+  }
+  return $best
+}
