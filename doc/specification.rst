@@ -130,7 +130,7 @@ where >> is an arithmetic shift (rounding toward minus infinity) and sat16 clamp
 
 Channel pairs 2b and 2b + 1 share bank b. The capture writes sample m of both channels to word m mod 512 of bank b, channel 2b in bits 31:0 and channel 2b + 1 in bits 63:32, each with I in the high half (bits 31:16 of its 32) and Q in the low half. When all eight banks hold sample m, the capture pulses ``sample_done`` with ``sample_addr`` = m mod 512. That pulse starts a frame. Frames therefore follow the ADC clock, not a count of 2,500 cycles.
 
-After its first frame sync a receiver counts 128-bit frames from the bit clock on its own, realigns at every frame sync, and keeps delivering slots for as long as ``tdm_bclk`` runs. After a reset a receiver needs ``tdm_fsync`` sampled low before a rising edge, so a reset released while the frame sync is high waits for the next frame. A sample that is lost counts as zero. A frame that a TDM reset cuts short is completed with zeros when the first slot after the reset arrives, and frames lost whole during the reset are not counted. After a datapath reset, t = 0 is the frame of the first slot received, and earlier slots of that frame are zero.
+After its first frame sync a receiver counts 128-bit frames from the bit clock on its own, realigns at every frame sync, and keeps delivering slots for as long as ``tdm_bclk`` runs. After a reset a receiver needs ``tdm_fsync`` sampled low before a rising edge, so a reset released while the frame sync is high waits for the next frame. A sample that is lost counts as zero. A frame that a TDM reset cuts short is completed with zeros when the first slot after the reset arrives, and frames lost whole during the reset are not counted. If the cut frame is odd, its sample is written to the banks without a ``sample_done`` pulse, because it is completed 16 bits into a frame, only 1.75 frames before the next sample is due and sooner than the correlator can finish a frame. The frame count goes on, so the decimation phase is kept. After a datapath reset, t = 0 is the frame of the first slot received, and earlier slots of that frame are zero.
 
 The capture gathers the four lines' samples of a slot and processes them together. In odd frames banks 0, 2, 4 and 6 are written after slot 1 and banks 1, 3, 5 and 7 after slot 3. ``sample_done`` follows the acknowledge of bank 7 by one cycle. ``sample_addr`` holds until the first write of the next sample.
 

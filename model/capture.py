@@ -2,7 +2,9 @@
 
 A sample that the capture never received (a slot lost to a TDM reset, or a
 slot before the first one received after the datapath reset within that
-frame) counts as zero, so the caller passes zeros in its place.
+frame) counts as zero, so the caller passes zeros in its place. Every row is
+written to the banks, but a row whose odd frame a TDM reset cut short is not
+reported with sample_done (see reported).
 """
 
 import numpy as np
@@ -48,6 +50,20 @@ def capture(x):
     s_i = 16 * v_i[t - 2]
     s_q = -v_q[t + 1] + 9 * v_q[t - 1] + 9 * v_q[t - 3] - v_q[t - 5]
     return sat16(s_i >> 4), sat16(s_q >> 4)
+
+
+def reported(samples, cut=()):
+    """Bool array [samples], true for each row that the capture reports with sample_done.
+
+    cut: captured frames t that a TDM reset cut short. The first slot after
+    the reset completes such a frame with zeros, 1.75 frames before the next
+    row is due, so the row of an odd one is written but not reported.
+    """
+    done = np.ones(samples, dtype=bool)
+    for frame in cut:
+        if frame % 2 == 1 and frame // 2 < samples:
+            done[frame // 2] = False
+    return done
 
 
 def bank_words(i, q):

@@ -158,12 +158,14 @@ module capture (
     wire       odd_frame;
     wire       odd_slot;
     wire       write_step;
+    wire       fill;
 
     assign last_line = (line_q == 2'd3);
     assign odd_frame = frame_q[0];
     assign odd_slot = slot_q[0];
     assign write_step = step & odd_frame & odd_slot;
-    assign group_end = step & last_line & (slot_q == group_slot_q);
+    assign fill = (slot_q != group_slot_q);
+    assign group_end = step & last_line & ~fill;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -225,7 +227,7 @@ module capture (
     assign partner_e0 = ring_q[12*80+48 +: 16];
 
     // a slot not received counts as zero
-    assign x = (pending_q[line_q] & (slot_q == group_slot_q)) ? line_sample[16*line_q +: 16] : 16'd0;
+    assign x = (pending_q[line_q] & ~fill) ? line_sample[16*line_q +: 16] : 16'd0;
 
     assign entry = odd_frame ? {head_e1, head_e0, x, head_o2, head_o1} : {x, head_e1, head_o2, head_o1, head_o0};
 
@@ -317,6 +319,7 @@ module capture (
     wire        q_odd_clk;
     reg  [47:0] write_low_q;
     reg  [15:0] q_odd_q;
+    reg         write_fill_q;
 
     clock_gate u_write_gate (
         .clk(clk),
@@ -337,10 +340,12 @@ module capture (
             write_low_q <= 48'd0;
             wr_bank <= 3'd0;
             wr_addr <= 9'd0;
+            write_fill_q <= 1'b0;
         end else begin
             write_low_q <= {i_head, i_partner, q_even[16*line_q +: 16]};
             wr_bank <= {line_q, slot_q[1]};
             wr_addr <= frame_q[9:1];
+            write_fill_q <= fill;
         end
     end
 
@@ -365,11 +370,13 @@ module capture (
     end
 
     // sample done once bank 7 is written
+    // a frame cut by a TDM reset is written but not reported, because its bank 7 write comes with the
+    // first slot after the reset, 1.75 frames before the next sample, which is less than a correlator frame
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_done <= 1'b0;
         end else begin
-            sample_done <= wr_req & wr_ack & (wr_bank == 3'd7);
+            sample_done <= wr_req & wr_ack & (wr_bank == 3'd7) & ~write_fill_q;
         end
     end
 
