@@ -1,8 +1,10 @@
 """Chip-level model: TDM frames in, results records out, through the unit models.
 
 Time runs in baseband samples. Step n is the detector's step at the
-frame_done of sample n, which comes before sample n + 1 is written, so
-SAMPLE_COUNT then reads n + 1. Streamed frames are numbered as the testbench
+frame_done of the nth reported sample, which comes before the next sample is
+written, so SAMPLE_COUNT then reads n + 1. A sample that the capture writes
+but does not report (see capture.reported) has no step, so the ring row of a
+step runs ahead of it once a TDM reset has cut an odd frame. Streamed frames are numbered as the testbench
 sends them, and captured frames as the capture counts them, which differ
 once a TDM reset has lost frames.
 """
@@ -47,14 +49,18 @@ def bearing_scale(sound_speed):
     return bearing_unit.scale_for_sound_speed(sound_speed)
 
 
-def ping_time(pings, samples):
-    """PING_TIME at each step: a ping at odd captured frame p reads (p - 1) / 2 and is current from step (p - 3) / 2 on."""
-    value = np.zeros(samples, dtype=np.int64)
+def ping_time(pings, rows):
+    """PING_TIME at each step, rows being the ring row of each step.
+
+    A ping at odd captured frame p reads the count of samples reported before
+    row (p - 1) / 2 and is current from the step of row (p - 3) / 2 on.
+    """
+    value = np.zeros(len(rows), dtype=np.int64)
     for frame in sorted(pings):
         if frame % 2 != 1:
             raise ValueError("ping frames must be odd in the capture's count")
-        first = max((frame - 3) // 2, 0)
-        value[first:] = (frame - 1) // 2
+        first = np.searchsorted(rows, max((frame - 3) // 2, 0))
+        value[first:] = np.searchsorted(rows, (frame - 1) // 2)
     return value
 
 
@@ -110,7 +116,7 @@ class Result:
         self.sample_count = 0
 
 
-def register_timeline(setup, stream_writes, samples, index):
+def register_timeline(setup, stream_writes, rows, index):
     """Register values per step, and the step from which the replica holds all 384 taps."""
     registers = {
         CONTROL: 0,
@@ -121,16 +127,16 @@ def register_timeline(setup, stream_writes, samples, index):
     }
     for address, data in setup:
         registers[address] = data
-    control = np.full(samples, registers[CONTROL], dtype=np.int64)
+    control = np.full(len(rows), registers[CONTROL], dtype=np.int64)
     for frame, address, data in stream_writes:
         if address == CONTROL:
-            control[index[frame] // 2 + WRITE_MARGIN:] = data
+            control[np.searchsorted(rows, index[frame] // 2) + WRITE_MARGIN:] = data
         elif address not in (REPLICA_ADDR, REPLICA_DATA):
             raise ValueError("only CONTROL and replica writes may be made while streaming")
     return registers, control
 
 
-def replica_complete_step(replica_loaded, stream_writes, samples, index):
+def replica_complete_step(replica_loaded, stream_writes, rows, index):
     written = set(range(min(replica_loaded, RING)))
     address = replica_loaded % RING
     if len(written) >= TAPS and all(word in written for word in range(TAPS)):
@@ -142,8 +148,8 @@ def replica_complete_step(replica_loaded, stream_writes, samples, index):
             written.add(address)
             address = (address + 1) % RING
             if all(word in written for word in range(TAPS)):
-                return index[frame] // 2 + WRITE_MARGIN
-    return samples
+                return np.searchsorted(rows, index[frame] // 2) + WRITE_MARGIN
+    return len(rows)
 
 
 def run(frames, replica, setup, pings, stream_writes=(), replica_loaded=RING, slots_kept=SLOTS_BEFORE_WRITE):
@@ -158,23 +164,25 @@ def run(frames, replica, setup, pings, stream_writes=(), replica_loaded=RING, sl
     slots_kept: slots of its frame that a TDM reset write lets through.
     """
     result = Result()
-    received, index = captured_frames(frames, tdm_resets(setup, stream_writes), slots_kept)
+    resets = tdm_resets(setup, stream_writes)
+    received, index = captured_frames(frames, resets, slots_kept)
     i, q = capture_unit.capture(received)
-    samples = len(i)
+    rows = np.flatnonzero(capture_unit.reported(len(i), [index[start] for start, _ in resets]))
+    samples = len(rows)
     step = np.arange(samples)
 
-    registers, control = register_timeline(setup, stream_writes, samples, index)
-    complete = replica_complete_step(replica_loaded, stream_writes, samples, index)
+    registers, control = register_timeline(setup, stream_writes, rows, index)
+    complete = replica_complete_step(replica_loaded, stream_writes, rows, index)
     search = ((control & SEARCH_ENABLE) != 0) & (step >= FILL_SAMPLES - 1)
     if np.any(search & (step < complete)):
         raise ValueError("the case searches before its replica is complete")
 
-    sums = correlator.correlate_stream(i, q, replica)
+    sums = correlator.correlate_stream(i, q, replica)[rows]
     up_mag, dn_mag, down_values = correlator.frame_results(sums)
     up = up_mag.max(axis=1)
     down = dn_mag.max(axis=1)
     captured_pings = [int(index[frame]) for frame in pings]
-    pings_now = ping_time(captured_pings, samples)
+    pings_now = ping_time(captured_pings, rows)
 
     threshold = registers[THRESHOLD] & 0xFFFF
     fall_count = registers[DETECT] & 0xFF
@@ -189,7 +197,7 @@ def run(frames, replica, setup, pings, stream_writes=(), replica_loaded=RING, sl
     for record in detected["records"]:
         peak = record["peak_frame"]
         solution = bearing_unit.bearing(down_values[peak], scale)
-        stream = slice(peak + 1, peak + 1 + equalizer_unit.SAMPLES_NEEDED)
+        stream = slice(rows[peak] + 1, rows[peak] + 1 + equalizer_unit.SAMPLES_NEEDED)
         steered_i, steered_q = beamformer_unit.steer_samples(i[stream], q[stream], solution["weights"])
         decoded = equalizer_unit.equalize(steered_i, steered_q, config)
         if not decoded["done"]:
@@ -215,6 +223,6 @@ def run(frames, replica, setup, pings, stream_writes=(), replica_loaded=RING, sl
     result.bearing_starts = detected["bearing_starts"]
     result.missed = detected["missed"]
     result.sample_count = samples
-    result.ping_time = (max(captured_pings) - 1) // 2 if pings else 0
+    result.ping_time = int(np.searchsorted(rows, (max(captured_pings) - 1) // 2)) if pings else 0
     result.counters = min(len(detected["missed"]), 255) << 16
     return result
