@@ -304,7 +304,7 @@ Collisions
    * - datapath reset during a transfer to the FIFO
      - the FIFO empties; a SPI read in progress returns the word it had already taken
    * - TDM reset in the middle of a slot
-     - the slot is lost; the receiver waits for the next frame sync; the capture reports no sample from the reset until three cycles after both sides have left it
+     - the rest of the frame is lost and taken as zero, and the receiver waits for the next frame sync. The capture reports no sample from the reset until three cycles after both sides have left it, and a cut odd frame's sample is written to the ring but not reported
    * - CONTROL.PEAK_CLEAR in the cycle of a running peak update
      - the clear wins, and that frame's update of the peak is lost
    * - chip reset
