@@ -21,12 +21,12 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - A down peak is known only when the magnitude has fallen, a frame later, so steering from the declaration takes about 3,200 cycles against 2,500.
      - serious
      - Every new down maximum inside the window starts the bearing unit at once and a larger one restarts it. ``steer_cycles`` counts from the last accumulate of the peak's frame.
-     - FIGURE steer_cycles of ``test=workload``; ``test=second_max``
+     - FIGURE steer_cycles of ``test=workload``, whose burst has a weaker path ahead of the main one, so a second, larger down maximum restarts steering
    * - R3
      - A TDM-only reset clears the receiver's toggle while the capture's copy still holds 1, so the capture takes a zero word as a sample, and a datapath-only reset can take a torn word.
      - serious
      - The TDM reset also holds the capture's side. Detectors follow their synchronizers without events during reset and three cycles after. A receiver sends nothing before its first frame sync.
-     - ``test=resets``: each reset alone in mid-traffic, at its minimum length, released in each cycle of a transfer, and an access in the first cycle after
+     - ``test=resets``: each reset alone in mid-traffic, at its minimum length, released in each cycle of a transfer, and an access in the first cycle after; ``test=tdm_reset`` with TDM resets inside a burst's up chirp
    * - R4
      - In gate-level simulation the memories start random, random samples against random replica words look like a preamble at about -28 dBFS, and X reaches ``irq``.
      - serious
@@ -86,7 +86,7 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - The host loads the replica while the datapath is held in reset, where every functional ``A_MEN`` is low, so the words are lost; loaded while the lanes run, a write would collide with the lanes' read of the single-port macro.
      - serious
      - The replica port is reset by the chip reset alone and writes at once while the datapath is in reset. While the lanes run, each host write takes a replica write slot in which every lane stalls one cycle. During BIST a write is refused and flagged.
-     - ``test=replica`` (load in datapath reset, reload while streaming)
+     - ``test=workload``, which loads the replica in datapath reset and rewrites it while streaming
    * - N2
      - At 1,450 m/s a source at azimuth 0 and 10 degrees below the horizontal gives a neighbour phase step of 1.019 pi with a 31.25 mm pitch. The angle wraps to -0.981 pi and the azimuth is reported 180 degrees wrong, while the weights, wrong by a whole turn per column, still decode the frame.
      - serious
@@ -96,4 +96,4 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - A second ping between the up and down peaks restarts a range timer, so the mean of the two stamps is about half the true range and the CRC still passes.
      - serious
      - The sample counter runs freely, PING_TIME latches it at each ping, and the arrival time counts from the ping that was current at the up peak.
-     - ``test=ping`` with a ping between the peaks
+     - ``test=workload``, which has a second ping between the up and down peaks

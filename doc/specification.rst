@@ -162,11 +162,11 @@ A frame for sample n runs slot s = 0 to 5 (0 to 3 with four lanes). In slot s ea
 Burst format
 ------------
 
-A reply burst, as seen at baseband after the capture, is an up chirp, a down chirp and a QPSK payload, back to back with no gap. Each chirp lasts 384 samples (8 ms). The up chirp sweeps from -8 kHz to +8 kHz and the down chirp from +8 kHz to -8 kHz. The host loads the replicas, each value rounded to the nearest integer in -7 .. 7 from 7 cos and 7 sin of the chirp phase. Word k of the replica macro holds sample k of both chirps.
+A reply burst, as seen at baseband after the capture, is an up chirp, a down chirp and a QPSK payload, back to back with no gap. Each chirp lasts 384 samples (8 ms). The up chirp sweeps from -8 kHz to +8 kHz and the down chirp from +8 kHz to -8 kHz. The chirp phase at sample k is 2 pi (-8000 tau + 10^6 tau^2) for the up chirp and 2 pi (8000 tau - 10^6 tau^2) for the down chirp, with tau = k / 48,000 s. The host loads the replicas, each value rounded to the nearest integer in -7 .. 7 from 7 cos and 7 sin of the chirp phase. Word k of the replica macro holds sample k of both chirps.
 
 The payload runs at 8 kbaud, six baseband samples a symbol, with rectangular pulses. Bit pairs map to symbols MSB first, (b0, b1) to I = 1 - 2 b0 and Q = 1 - 2 b1. The payload is:
 
-1. 32 training symbols, from the first 64 bits of the PRBS7 sequence x^7 + x^6 + 1 with all ones as its start state;
+1. 32 training symbols, from the first 64 bits of the PRBS7 sequence x^7 + x^6 + 1 with all ones as its start state, each output bit being the new feedback bit (the sequence begins 0000001000001100);
 2. the 32-bit frame, depth in bits 31:16 and status in bits 15:0, MSB first;
 3. its CRC-16 (polynomial 0x1021, start value 0xFFFF, MSB first, not reflected, no final inversion), MSB first.
 

@@ -157,7 +157,7 @@ with ``scale`` read as unsigned. For an ideal phase step m >> 7 is about 2^14 K1
 
 found one result bit a step, and the elevation below the horizontal is the vectoring angle of (64 rho, 64 uz), 0 to 16384 (16384 straight down).
 
-BEARING_SCALE resets to 44416 = round(65536 / (K16 x 0.896)), the value for 1,500 m/s. The scale is proportional to the sound speed, so for a speed c_w the host writes round(44416 c_w / 1500), for example 42936 at 1,450 m/s. A scale set too high for the water makes rho reach its limit for directions near the horizontal, which then read as an elevation of about 0.45 degrees (81).
+BEARING_SCALE resets to 44416 = round(65536 / (K16 x 0.896)), the value for 1,500 m/s. The scale is proportional to the sound speed, so for a speed c_w the host writes round(44416 c_w / 1500), for example 42935 at 1,450 m/s. A scale set too high for the water makes rho reach its limit for directions near the horizontal, which then read as an elevation of about 0.45 degrees (81).
 
 Sequence and timing
 ~~~~~~~~~~~~~~~~~~~
