@@ -13,6 +13,7 @@ RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 LOGS := $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 REPORTS := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 export REPORTS
+export QT_QPA_PLATFORM = offscreen
 SCRIPTS := $(FLOW_DIR)/scripts
 COMMON := $(SCRIPTS)/load.tcl $(FLOW_DIR)/config.mk $(FLOW_SDC)
 
@@ -106,11 +107,11 @@ check-floorplan-fails: $(RESULTS)/3_place.odb
 	cd $(FLOW_ROOT) && ! STAGE_IN=$(RESULTS)/3_place_flipped.odb \
 	  openroad -exit -no_init $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
-# layout pictures for runs/images, made by scripts/images.tcl
+# layout pictures for runs/images, made by scripts/images.tcl in an offscreen GUI session
 .PHONY: flow-images
 flow-images: $(RESULTS)/3_place.odb $(RESULTS)/5_1_groute.odb
 	mkdir -p $(FLOW_ROOT)/runs/images
-	cd $(FLOW_ROOT) && QT_QPA_PLATFORM=offscreen STAGE_IN=$(RESULTS)/3_place.odb IMAGE_KIND=placed \
-	  IMAGE=runs/images/placed.png openroad -exit -no_init $(SCRIPTS)/images.tcl > $(LOGS)/images.log 2>&1
-	cd $(FLOW_ROOT) && QT_QPA_PLATFORM=offscreen STAGE_IN=$(RESULTS)/5_1_groute.odb IMAGE_KIND=congestion \
-	  IMAGE=runs/images/congestion.png openroad -exit -no_init $(SCRIPTS)/images.tcl >> $(LOGS)/images.log 2>&1
+	cd $(FLOW_ROOT) && STAGE_IN=$(RESULTS)/3_place.odb IMAGE_KIND=placed IMAGE=runs/images/placed.png \
+	  openroad -gui -no_init $(SCRIPTS)/images.tcl < /dev/null > $(LOGS)/images.log 2>&1
+	cd $(FLOW_ROOT) && STAGE_IN=$(RESULTS)/5_1_groute.odb IMAGE_KIND=congestion IMAGE=runs/images/congestion.png \
+	  openroad -gui -no_init $(SCRIPTS)/images.tcl < /dev/null >> $(LOGS)/images.log 2>&1

@@ -53,6 +53,8 @@ dict for {unit figures} $units {
 puts $report ""
 close $report
 
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack -format short \
   -digits 3 >> $::env(REPORTS)/place_timing_$mode.txt
-report_checks -path_delay min -group_path_count 3 -digits 3 >> $::env(REPORTS)/place_timing_$mode.txt
+report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -sort_by_slack -fields {fanout cap slew} \
+  -digits 3 >> $::env(REPORTS)/place_timing_$mode.txt
+report_checks -path_delay min -group_path_count 3 -sort_by_slack -digits 3 >> $::env(REPORTS)/place_timing_$mode.txt
