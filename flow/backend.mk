@@ -1,0 +1,132 @@
+ifndef BACKEND_STAGES
+
+BACKEND_MAKE = $(MAKE) --no-print-directory -f $(abspath $(lastword $(MAKEFILE_LIST))) BACKEND_STAGES=1
+
+.PHONY: cts route final routed-timing routed-image
+cts route final routed-timing routed-image: place
+	$(BACKEND_MAKE) $@
+
+else
+
+SHELL := /bin/bash
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_ROOT := $(abspath $(FLOW_DIR)/..)
+WORK_HOME := $(FLOW_ROOT)/build/flow
+FLOW_VARIANT ?= base
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+include $(FLOW_DIR)/config.mk
+include $(PLATFORM_DIR)/config.mk
+export PLATFORM_DIR WORK_HOME FLOW_VARIANT
+
+RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+LOGS := $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+REPORTS := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
+export REPORTS RESULTS
+export QT_QPA_PLATFORM = offscreen
+SCRIPTS := $(FLOW_DIR)/scripts
+COMMON := $(SCRIPTS)/load.tcl $(SCRIPTS)/backend.tcl $(FLOW_DIR)/config.mk $(FLOW_SDC)
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+
+# repair after the tree
+export SETUP_SLACK_MARGIN = 0.0
+export TNS_END_PERCENT = 50
+export HOLD_SLACK_MARGIN = 0.04
+export HOLD_MAX_BUFFER_PERCENT = 10
+
+# global route: congested edges above this stop the flow before detailed routing
+export GRT_ADJUST_METAL2 = 0.65
+export GRT_ADJUST_METAL3 = 0.5
+export GRT_ADJUST_UPPER = 0.15
+export GRT_CONGESTION_ITERATIONS = 30
+export MAX_OVERFLOW = 200
+export DETAILED_ROUTE_END_ITERATION = 64
+export ANTENNA_ROUNDS = 3
+export DIODE_CELL = sg13g2_antennanp
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# a stage reads $(1), runs scripts/$(2).tcl and writes its target, and fails on an SDC object that matches nothing
+define run_stage
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "stage $(2): $(notdir $(1)) -> $(notdir $@)"
+	@cd $(FLOW_ROOT) && STAGE_IN=$(1) STAGE_OUT=$@ /usr/bin/time -f "FLOW-TIME $(2) %e s %M kB" \
+	  openroad -exit -no_init -threads $(NUM_CORES) \
+	  $(SCRIPTS)/$(2).tcl > $(LOGS)/$(2).log 2>&1 || { tail -25 $(LOGS)/$(2).log; exit 1; }
+	@! grep -E "^\[(WARNING|ERROR) STA-[0-9]+\].*not found" $(LOGS)/$(2).log
+	@grep -E "^FLOW-" $(LOGS)/$(2).log || true
+endef
+
+.PHONY: cts route final routed-timing routed-image
+cts: $(RESULTS)/4_2_repair.odb
+route: $(RESULTS)/5_3_antenna.odb
+final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb $(SCRIPTS)/cts.tcl $(COMMON)
+	$(call run_stage,$<,cts)
+
+$(RESULTS)/4_2_repair.odb: $(RESULTS)/4_1_cts.odb $(SCRIPTS)/post_cts.tcl $(COMMON)
+	$(call run_stage,$<,post_cts)
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_2_repair.odb $(SCRIPTS)/route_global.tcl $(COMMON)
+	$(call run_stage,$<,route_global)
+
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(SCRIPTS)/route.tcl $(COMMON)
+	$(call run_stage,$<,route)
+
+$(RESULTS)/5_3_antenna.odb: $(RESULTS)/5_2_route.odb $(SCRIPTS)/antenna.tcl $(COMMON)
+	$(call run_stage,$<,antenna)
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_3_antenna.odb $(SCRIPTS)/finish.tcl $(COMMON)
+	$(call run_stage,$<,finish)
+
+# GDS from the final DEF and the kit's cell, pad and macro layouts, with seal ring, then the kit's metal fill
+KIT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_KLAYOUT = klayout -n sg13g2 -zz
+GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+DIE_WIDTH = $(word 3,$(DIE_AREA))
+DIE_HEIGHT = $(word 4,$(DIE_AREA))
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(SCRIPTS)/gds.py
+	@echo "stage gds: 6_final.def -> 6_final.gds"
+	@$(KIT_ENV) /usr/bin/time -f "FLOW-TIME gds %e s %M kB" $(KIT_KLAYOUT) -r $(SCRIPTS)/gds.py \
+	  -rd def_file=$(RESULTS)/6_final.def -rd top=$(DESIGN_NAME) -rd tech_file=$(KLAYOUT_TECH_FILE) \
+	  -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd die_width=$(DIE_WIDTH) -rd die_height=$(DIE_HEIGHT) -rd out_file=$(RESULTS)/6_1_sealed.gds \
+	  > $(LOGS)/gds.log 2>&1 || { tail -25 $(LOGS)/gds.log; exit 1; }
+	@grep -E "^gds:|FLOW-TIME" $(LOGS)/gds.log
+	@echo "stage fill: 6_1_sealed.gds -> 6_final.gds"
+	@$(KIT_ENV) /usr/bin/time -f "FLOW-TIME fill %e s %M kB" $(KIT_KLAYOUT) \
+	  -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py \
+	  -rd output_file=$@ -rd no_activ $(RESULTS)/6_1_sealed.gds > $(LOGS)/fill.log 2>&1 \
+	  || { rm -f $@; tail -25 $(LOGS)/fill.log; exit 1; }
+	@grep -E "FLOW-TIME" $(LOGS)/fill.log
+	@test -s $@
+
+# routed timing at the slow and fast corners in every mode, from parasitics extracted once
+MODES = func bist shift capture
+$(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb $(SCRIPTS)/extract.tcl
+	$(call run_stage,$<,extract)
+
+routed-timing: $(REPORTS)/routed_timing.txt
+
+$(REPORTS)/routed_timing.txt: $(RESULTS)/6_final.spef $(SCRIPTS)/routed_timing.tcl $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
+	@for mode in $(MODES); do \
+	  echo "stage routed_timing: $$mode"; \
+	  ( cd $(FLOW_ROOT) && STAGE_IN=$(RESULTS)/6_final.odb SPEF=$< MODE=$$mode MODE_SDC=$(FLOW_ROOT)/constraints/$$mode.sdc \
+	    openroad -exit -no_init -threads $(NUM_CORES) $(SCRIPTS)/routed_timing.tcl ) > $(LOGS)/routed_$$mode.log 2>&1 \
+	    || { tail -25 $(LOGS)/routed_$$mode.log; exit 1; }; \
+	  ! grep -E "^\[(WARNING|ERROR) STA-[0-9]+\].*not found" $(LOGS)/routed_$$mode.log || exit 1; \
+	done
+	@cat $(foreach mode,$(MODES),$(REPORTS)/routed_timing_$(mode).txt) | tee $@
+
+# a picture of the routed chip for the run records
+routed-image: $(RESULTS)/6_final.odb
+	mkdir -p $(FLOW_ROOT)/runs/images
+	cd $(FLOW_ROOT) && STAGE_IN=$< IMAGE=runs/images/routed.png \
+	  openroad -gui -no_init $(SCRIPTS)/routed_image.tcl < /dev/null > $(LOGS)/routed_image.log 2>&1
+
+endif
