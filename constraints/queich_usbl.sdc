@@ -113,6 +113,9 @@ if {$test_modes} {
     set_output_delay -clock clk -max 22.0 [get_ports {scan_out[*]}]
     set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 } else {
+    # scan inputs keep the tester's budget, though scan_en holds their paths off outside test mode
+    set_input_delay -clock clk -max 22.0 [get_ports {scan_in[*]}]
+    set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
     # asynchronous chip reset into the reset synchronizers
     set_max_delay $clk_period -from [get_ports rst_n]
     # no hold check on the asynchronous reset
