@@ -9,4 +9,8 @@ repair_design
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 
+# setup repair on placement wires, every violating endpoint
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+
 save_stage
