@@ -144,7 +144,7 @@ The worst setup paths in ``func`` by unit:
      - -0.716
      -
 
-The equalizer's multiply-accumulate from ``phase`` is about 4.7 ns too long for one cycle and must be pipelined. The others are within reach of the timing repair that the flow does not yet run at placement, but the host's counter path and the correlator control are over 2 ns and want a look at their logic depth. No timing repair beyond slew, capacitance and fanout was run, so these are the RTL's own figures.
+These figures come before any setup repair, and the worst paths ran through chains of ``sg13g2_buf_1`` left by the slew and fanout repair. The next run, place_3, added setup repair, which closed every one of these register paths.
 
 Congestion
 ----------

@@ -37,4 +37,4 @@ What is left in ``func`` and ``bist``:
 
 The ``scan_in`` paths are the 22 ns input budget against the 8.333 ns ``clk`` at each chain's first flop, which in ``func`` and ``bist`` can never be met and is a matter of the constraints. The ``irq`` figure disagrees with a direct ``report_checks -to irq`` on the same database and constraints (0.988 ns) and is not explained yet. The write data from ``corr_ctrl`` to bank 0 is the one real register path left, at -0.177 ns, inside the 0.42 ns allowed at this stage. ``shift`` and ``capture`` pass setup with 24 ns to spare.
 
-The run used the same local addition to the flow SDC as place_2 (scan pin delays against ``clk`` and a 50 ns bound from ``scan_en`` and ``test_mode``, which hold still in operation), since the flow SDC still leaves ``scan_en``, ``test_mode`` and ``scan_out`` without delays. Hold was not repaired and the clock is ideal. Global route was not repeated, as the repair moved no cell.
+The run used the same local addition to the flow SDC as place_2 (scan pin delays against ``clk`` and a 50 ns bound from ``scan_en`` and ``test_mode``, which hold still in operation), since the flow SDC still leaves ``scan_en``, ``test_mode`` and ``scan_out`` without delays. Hold was not repaired and the clock is ideal. Global route was not repeated, since the repair touched about 230 of the 53,576 cells.
