@@ -113,9 +113,22 @@ if {$test_modes} {
     set_output_delay -clock clk -max 22.0 [get_ports {scan_out[*]}]
     set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 } else {
-    # scan inputs keep the tester's budget, though scan_en holds their paths off outside test mode
-    set_input_delay -clock clk -max 22.0 [get_ports {scan_in[*]}]
-    set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
+    if {$::sdc_mode eq "flow"} {
+        # shift paths from the scan inputs get hold repair at the core clock
+        set_input_delay -clock clk -max 2.0 [get_ports {scan_in[*]}]
+        set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
+        set_output_delay -clock clk -max 2.0 [get_ports {scan_out[*]}]
+        set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
+        set_input_delay -clock clk -max 2.0 [get_ports {scan_en test_mode}]
+        set_input_delay -clock clk -min 0.0 [get_ports {scan_en test_mode}]
+        # test_mode is static and scan_en settles between shift clocks at 50 ns
+        set_max_delay 50.0 -from [get_ports {scan_en test_mode}]
+        # no hold check on the static test pins
+        set_false_path -hold -from [get_ports {scan_en test_mode}]
+    } else {
+        # the board ties the scan inputs low outside test mode
+        set_case_analysis 0 [get_ports {scan_in[*]}]
+    }
     # asynchronous chip reset into the reset synchronizers
     set_max_delay $clk_period -from [get_ports rst_n]
     # no hold check on the asynchronous reset
