@@ -1,0 +1,45 @@
+source [file join [file dirname [info script]] backend.tcl]
+load_clocked_stage
+
+# Metal2 crowding slows detailed routing most, so it keeps the largest reserve
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
+
+set congestion_file $::env(REPORTS)/route_congestion.rpt
+global_route -allow_congestion -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
+  -congestion_report_file $congestion_file -verbose
+
+# overflow judged before any detailed routing
+proc overflow_markers { file_name } {
+  set count 0
+  if {[file exists $file_name]} {
+    set handle [open $file_name]
+    foreach line [split [read $handle] \n] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr count
+      }
+    }
+    close $handle
+  }
+  return $count
+}
+set overflow [overflow_markers $congestion_file]
+puts "FLOW-OVERFLOW $overflow congested edges before antenna repair"
+if {$overflow > $::env(MAX_OVERFLOW)} {
+  write_db [file rootname $::env(STAGE_OUT)]_congested.odb
+  stage_fail "global route leaves $overflow congested edges, more than $::env(MAX_OVERFLOW)"
+}
+
+# antenna diodes, legalized and routed into the global route
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
+require_legal "after antenna repair"
+puts "FLOW-DIODES [llength [insts_of_master $::env(DIODE_CELL)]] antenna diodes"
+
+estimate_parasitics -global_routing
+slack_line groute
+report_units $::env(REPORTS)/route_cells.txt
+
+save_stage
