@@ -53,6 +53,7 @@
     // clk, with its half periods rounded to the picosecond so that whole periods keep their length
     real clk_high_ns = 0.0;
     real clk_low_ns = 0.0;
+    real clk_stretch_ns = 0.0;
 
     initial begin : clk_source
         clk = 0;
@@ -61,7 +62,7 @@
         clk_high_ns = real'(longint'(clk_period_ns * 500.0)) / 1000.0;
         clk_low_ns = clk_period_ns - clk_high_ns;
         forever begin
-            #(clk_low_ns) clk = 1;
+            #(clk_low_ns + clk_stretch_ns) clk = 1;
             #(clk_high_ns) clk = 0;
         end
     end

@@ -30,6 +30,9 @@
     int          corr_cycles_seen = 0;
     int          steer_cycles_seen = 0;
 
+    // down windows that the detector watch saw close
+    int          windows_seen = 0;
+
     function automatic bit file_exists(input string path);
         int fd;
         fd = $fopen(path, "r");
@@ -130,6 +133,70 @@
         reader_busy = 0;
     endtask
 
+    task automatic peak_read(input int channel, input bit replica, output logic [15:0] magnitude, output logic [8:0] address);
+        logic [31:0] value;
+        reg_write(REG_PEAK_SELECT, {27'h0, replica, 4'(channel)});
+        reg_read(REG_PEAK_DATA, value);
+        check(value[31:25] === 7'h0, $sformatf("PEAK_DATA %08h of channel %0d replica %0d sets unlisted bits", value, channel, replica));
+        magnitude = value[15:0];
+        address = value[24:16];
+    endtask
+
+    // STATUS.DETECT_STATE polled at bit 40 of every frame, where neither a stream write, which begins
+    // with its frame, nor the poll itself reaches the next frame. A poll that finds the interface busy
+    // is skipped, so a state may pass unseen. From the first poll in DOWN_WINDOW to the first in DECODE
+    // the detector takes 384 + WINDOW - FALL_COUNT steps of one sample, two frames each, and it leaves
+    // IDLE at the 384th sample. The watch is left waiting for a frame once the case ends.
+    task automatic detector_watch(input int window_steps, input bit check_fill);
+        logic [31:0] status;
+        int          state;
+        int          previous;
+        int          frame;
+        int          last_poll;
+        int          entered;
+        int          entered_after;
+        int          frames_low;
+        int          frames_high;
+        windows_seen = 0;
+        previous = STATE_IDLE;
+        last_poll = -1;
+        entered = -1;
+        entered_after = -1;
+        while (!tdm_case_done) begin
+            @(tdm_period_begun);
+            #(40.0 * BIT_NS);
+            frame = tdm_case_current;
+            if (tdm_case_done || frame < 0 || spi_busy)
+                continue;
+            reg_read(REG_STATUS, status);
+            state = int'(status[10:8]);
+            if (state != previous) begin
+                if (previous == STATE_IDLE && check_fill)
+                    check(state == STATE_SEARCH && frame == 2 * 384,
+                          $sformatf("detector left IDLE for state %0d at frame %0d, not for SEARCH at frame %0d", state, frame, 2 * 384));
+                if (state == STATE_DOWN_WINDOW) begin
+                    if (last_poll == frame - 1)
+                        check(previous == STATE_UP_TRACK, $sformatf("DOWN_WINDOW entered from state %0d at frame %0d", previous, frame));
+                    entered = frame;
+                    entered_after = last_poll;
+                end
+                if (previous == STATE_DOWN_WINDOW) begin
+                    check(state == STATE_DECODE, $sformatf("DOWN_WINDOW left for state %0d at frame %0d with a burst in it", state, frame));
+                    frames_low = last_poll + 1 - entered;
+                    frames_high = frame - entered_after - 1;
+                    check(2 * window_steps >= frames_low - 1 && 2 * window_steps <= frames_high + 1,
+                          $sformatf("DOWN_WINDOW lasted %0d to %0d frames, from frame %0d, against %0d steps of the window",
+                                    frames_low, frames_high, entered, window_steps));
+                    windows_seen++;
+                end
+                if (previous == STATE_DECODE && last_poll == frame - 1)
+                    check(state == STATE_SEARCH, $sformatf("DECODE left for state %0d at frame %0d", state, frame));
+                previous = state;
+            end
+            last_poll = frame;
+        end
+    endtask
+
     task automatic setup_writes();
         for (int i = 0; i < case_setup_count; i++)
             reg_write(case_setup[i][38:32], case_setup[i][31:0]);
@@ -162,11 +229,16 @@
     // reload_frame >= 0 writes the whole replica again from that frame on.
     task automatic case_stream(input int reload_frame, input bit at_once);
         logic [31:0] value;
+        logic [31:0] detect;
+        int          window_steps;
         records_read = 0;
         reader_on = 1;
+        reg_read(REG_DETECT, detect);
+        window_steps = 384 + int'(detect[15:8]) - (detect[7:0] == 0 ? 1 : int'(detect[7:0]));
         fork
             record_reader();
             stream_writes();
+            detector_watch(window_steps, case_write_count == 0);
         join_none
         if (reload_frame >= 0)
             fork
@@ -181,6 +253,8 @@
         wait (!reader_busy);
         drain_fifo(0);
         check(records_read == case_records, $sformatf("%0d records read, %0d expected", records_read, case_records));
+        if (search_enabled)
+            check(windows_seen == case_records, $sformatf("%0d down windows seen, %0d records expected", windows_seen, case_records));
         check(irq === 1'b0, "irq high with the FIFO empty at the end of the case");
         reg_read(REG_SAMPLE_COUNT, value);
         check(value === case_params[PARAM_SAMPLE_COUNT],
@@ -192,6 +266,57 @@
         check(value[23:0] === case_params[PARAM_COUNTERS][23:0],
               $sformatf("COUNTERS bits 23:0 are %06h, expected %06h", value[23:0], case_params[PARAM_COUNTERS][23:0]));
         check_cycle_registers(case_records > 0);
+        if (case_records > 0)
+            check_running_peaks();
+    endtask
+
+    // A plane wave reaches every hydrophone at one level, within the array's 4 samples of delay,
+    // so after a burst every channel's running peak is near the largest. The largest down peak is
+    // the preamble's, which the records report.
+    task automatic check_running_peaks();
+        logic [15:0] magnitude [0:1][0:15];
+        logic [8:0]  address [0:1][0:15];
+        logic [15:0] largest [0:1];
+        int          strongest [0:1];
+        logic [15:0] reported;
+        logic [31:0] threshold;
+        int          distance;
+        string       name;
+        reg_read(REG_THRESHOLD, threshold);
+        reported = 0;
+        for (int r = 0; r < case_records; r++)
+            if (case_expect[4 * r + 2][15:0] > reported)
+                reported = case_expect[4 * r + 2][15:0];
+        for (int replica = 0; replica < 2; replica++) begin
+            largest[replica] = 0;
+            strongest[replica] = 0;
+            for (int channel = 0; channel < 16; channel++) begin
+                peak_read(channel, replica[0], magnitude[replica][channel], address[replica][channel]);
+                if (magnitude[replica][channel] > largest[replica]) begin
+                    largest[replica] = magnitude[replica][channel];
+                    strongest[replica] = channel;
+                end
+            end
+        end
+        check(largest[1] == reported, $sformatf("largest running down peak %0d, the records report %0d", largest[1], reported));
+        check(largest[0] > threshold[15:0], $sformatf("largest running up peak %0d, under THRESHOLD %0d", largest[0], threshold[15:0]));
+        for (int replica = 0; replica < 2; replica++) begin
+            name = replica == 1 ? "down" : "up";
+            for (int channel = 0; channel < 16; channel++) begin
+                check(2 * int'(magnitude[replica][channel]) >= int'(largest[replica]),
+                      $sformatf("channel %0d running %s peak %0d, under half of the largest %0d", channel,
+                                name, magnitude[replica][channel], largest[replica]));
+                distance = int'(address[replica][channel]) - int'(address[replica][strongest[replica]]);
+                if (distance > 256)
+                    distance -= 512;
+                if (distance < -256)
+                    distance += 512;
+                if (case_records == 1)
+                    check(distance >= -5 && distance <= 5,
+                          $sformatf("channel %0d running %s peak at ring address %0d, channel %0d at %0d", channel,
+                                    name, address[replica][channel], strongest[replica], address[replica][strongest[replica]]));
+            end
+        end
     endtask
 
     task automatic check_cycle_registers(input bit steered);
@@ -207,7 +332,8 @@
               $sformatf("STEER_CYCLES largest %0d, over %0d", steer_cycles[15:0], STEER_CYCLES_MAX));
         check(steer_cycles[31:16] <= steer_cycles[15:0], $sformatf("STEER_CYCLES %08h: last above largest", steer_cycles));
         if (steered)
-            check(steer_cycles[15:0] > 0, "STEER_CYCLES is 0 after a decoded burst");
+            check(steer_cycles[31:16] >= STEER_CYCLES_MIN,
+                  $sformatf("STEER_CYCLES %08h after a decoded burst: last under %0d", steer_cycles, STEER_CYCLES_MIN));
         corr_cycles_seen = int'(frame_cycles[15:0]);
         steer_cycles_seen = int'(steer_cycles[15:0]);
     endtask

@@ -98,9 +98,11 @@
         longint      update_clk;
         longint      started;
 
+        // the start register captures the start level, low before a run
         tap_expect_ir(IR_MBIST_START, "MBIST_START");
         tap_dr(1, 64'h1, out, capture_clk, update_clk);
         started = update_clk;
+        check(out[0] === 1'b0, $sformatf("MBIST_START captured %b before the run, not the start level 0", out[0]));
         tap_expect_ir(IR_MBIST_STATUS, "MBIST_STATUS");
         cycles = -1;
         status = '0;
@@ -120,6 +122,7 @@
         check(out[0] === 1'b1, "MBIST_STATUS done fell while the start level was high");
         tap_expect_ir(IR_MBIST_START, "MBIST_START");
         tap_dr(1, 64'h0, out, capture_clk, update_clk);
+        check(out[0] === 1'b1, $sformatf("MBIST_START captured %b after the run, not the start level 1", out[0]));
         tap_expect_ir(IR_MBIST_STATUS, "MBIST_STATUS");
         tap_idle(8);
         tap_dr(10, 64'h0, out, capture_clk, update_clk);

@@ -81,6 +81,25 @@
         end else
             check(0, "bench: BIST ended before the refused replica write could be judged");
         expect_reg(REG_ID, CHIP_ID, "ID during BIST");
+
+        // word 383 meets the newest sample at tap 0, so a stray write there would show at once
+        reg_write(REG_REPLICA_ADDR, 32'd383);
+        expect_reg(REG_REPLICA_ADDR, 32'd383, "REPLICA_ADDR written during BIST");
+    endtask
+
+    // running peaks of one channel of each lane
+    task automatic check_lane_peaks(input bit expect_zero, input string what);
+        logic [15:0] magnitude;
+        logic [8:0]  address;
+        for (int channel = 0; channel < 16; channel += 6)
+            for (int replica = 0; replica < 2; replica++) begin
+                peak_read(channel, replica[0], magnitude, address);
+                if (expect_zero)
+                    check(magnitude == 0 && address == 0,
+                          $sformatf("%s: channel %0d replica %0d running peak %0d at %0d, not 0", what, channel, replica, magnitude, address));
+                else
+                    check(magnitude > 0, $sformatf("%s: channel %0d replica %0d running peak is 0", what, channel, replica));
+            end
     endtask
 
     // BIST entered and left with every lane busy
@@ -136,6 +155,12 @@
         reg_read(REG_STATUS, value);
         check(value[7] === 1'b0, "STATUS.REPLICA_REFUSED not cleared by writing 1");
 
+        // BIST leaves the replica cleared and the refused write wrote nothing, so every correlation
+        // of loud traffic is 0, and so is every running peak
+        tdm_loud = 1;
+        tdm_wait_periods(6);
+        check_lane_peaks(1, "loud traffic after BIST");
+
         // the replica again, in datapath reset, and frames run once more
         reg_write(REG_CONTROL, DP_RESET);
         if (case_loaded)
@@ -144,8 +169,11 @@
         tdm_wait_periods(8);
         reg_read(REG_FRAME_CYCLES, value);
         check(value[31:16] >= LANE_CYCLES_MIN, $sformatf("FRAME_CYCLES %08h after BIST: no frame has run", value));
+        if (case_loaded)
+            check_lane_peaks(0, "loud traffic with the replica loaded again");
         reg_read(REG_COUNTERS, value);
         check(value == 32'h0100_0000, $sformatf("COUNTERS %08h after BIST, one refused write expected", value));
+        tdm_loud = 0;
         tdm_mode = TDM_IDLE;
     endtask
 
@@ -292,6 +320,22 @@
             check(ping >= first && ping <= second && ping != 0,
                   $sformatf("PING_TIME %0d, SAMPLE_COUNT %0d before and %0d after the ping", ping, first, second));
         end
+
+        // With clk slowed to 10.5 ns a frame outlasts a sample, so about every other sample is an
+        // overrun and is not correlated. The host makes no access at that clock.
+        reg_read(REG_COUNTERS, first);
+        spi_lock();
+        clk_stretch_ns = 10.5 - clk_period_ns;
+        tdm_wait_periods(8);
+        clk_stretch_ns = 0.0;
+        tdm_wait_periods(4);
+        spi_unlock();
+        reg_read(REG_COUNTERS, second);
+        check(second[15:8] - first[15:8] >= 1 && second[15:8] - first[15:8] <= 4,
+              $sformatf("%0d frame overruns in four samples with clk at 10.5 ns", second[15:8] - first[15:8]));
+        tdm_wait_periods(8);
+        reg_read(REG_COUNTERS, first);
+        check(first[15:8] == second[15:8], $sformatf("%0d frame overruns at the nominal clock", first[15:8] - second[15:8]));
         tdm_mode = TDM_IDLE;
     endtask
 

@@ -4,6 +4,7 @@
     localparam real SPI_SETUP_NS  = 45.0;
     localparam real SPI_TAIL_NS   = 10.0;
     localparam real SPI_RELEASE_NS = 90.0;
+    localparam real SPI_MOSI_LATE_NS = 45.0;
 
     logic [31:0] spi_tx [0:511];
     logic [31:0] spi_rx [0:511];
@@ -67,6 +68,8 @@
         realtime     start;
         realtime     wanted;
         realtime     rise;
+        realtime     mosi_at;
+        logic        mosi_next;
         logic        sampled;
         logic [31:0] word;
         bit          judge;
@@ -94,13 +97,25 @@
         judge = outputs_judged && !spi_expect_cut;
         spi_mosi = command[7];
         spi_cs_n = 0;
+        mosi_at = 0.0;
+        mosi_next = 1'b0;
         for (int i = 0; i < bits; i++) begin
             rise = start + SPI_LEAD_NS + real'(i) * SPI_PERIOD_NS;
+            if (mosi_at > 0.0 && mosi_at <= rise - SPI_SETUP_NS) begin
+                #(mosi_at - $realtime);
+                spi_mosi = mosi_next;
+                mosi_at = 0.0;
+            end
             #(rise - SPI_SETUP_NS - $realtime);
             if (spi_abort)
                 break;
             sampled = spi_miso;
-            #(SPI_SETUP_NS);
+            if (mosi_at > 0.0) begin
+                #(mosi_at - $realtime);
+                spi_mosi = mosi_next;
+                mosi_at = 0.0;
+            end
+            #(rise - $realtime);
             spi_sclk = 1;
             judge = judge && outputs_judged && !spi_expect_cut;
             if (judge && spi_miso !== sampled)
@@ -115,10 +130,18 @@
             end
             #(SPI_PERIOD_NS / 2.0);
             spi_sclk = 0;
-            if (i + 1 < 8)
-                spi_mosi = command[6 - i];
-            else if (i + 1 < bits)
-                spi_mosi = spi_tx[(i + 1 - 8) / 32][31 - (i + 1 - 8) % 32];
+
+            // spi_mosi may change up to 45 ns after the falling edge, and half the bits come at that limit
+            if (i + 1 < bits) begin
+                if (i + 1 < 8)
+                    mosi_next = command[6 - i];
+                else
+                    mosi_next = spi_tx[(i + 1 - 8) / 32][31 - (i + 1 - 8) % 32];
+                if ($urandom_range(0, 1) == 1)
+                    mosi_at = $realtime + SPI_MOSI_LATE_NS;
+                else
+                    mosi_at = $realtime + real'($urandom_range(0, 45000)) / 1000.0;
+            end
         end
         spi_sclk = 0;
         #(SPI_TAIL_NS);

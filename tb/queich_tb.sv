@@ -31,8 +31,11 @@ module queich_tb;
     localparam logic [31:0] PEAK_CLEAR    = 32'h10;
 
     // detector states
-    localparam int STATE_IDLE   = 0;
-    localparam int STATE_SEARCH = 1;
+    localparam int STATE_IDLE        = 0;
+    localparam int STATE_SEARCH      = 1;
+    localparam int STATE_UP_TRACK    = 2;
+    localparam int STATE_DOWN_WINDOW = 3;
+    localparam int STATE_DECODE      = 4;
 
     // tap instructions
     localparam logic [3:0] IR_BYPASS       = 4'b1111;
@@ -42,6 +45,8 @@ module queich_tb;
     // limits of the specification
     localparam int  CORR_CYCLES_MAX  = 2500;
     localparam int  STEER_CYCLES_MAX = 2500;
+    // shortest steering latency: frame_done, the bearing unit's run and the beamformer's first sample
+    localparam int  STEER_CYCLES_MIN = 6 + 513 + 137;
     localparam int  BIST_CYCLES_MAX  = 20000;
     localparam int  LANE_CYCLES_MIN  = 4 * 384;
     localparam real CHIP_RESET_NS    = 326.0;

@@ -86,11 +86,14 @@
         tdm_bclk = 0;
     endtask
 
-    // traffic frames carry small random samples, so they keep the lanes busy and raise no burst
+    // traffic frames carry small random samples, so they keep the lanes busy and raise no burst.
+    // Loud traffic goes to a quarter of full scale, so that one replica word gives a magnitude.
+    bit tdm_loud = 0;
+
     function automatic logic [255:0] traffic_frame();
         logic [255:0] frame;
         for (int c = 0; c < 16; c++)
-            frame[16 * c +: 16] = 16'($signed(7'($urandom)));
+            frame[16 * c +: 16] = tdm_loud ? 16'($signed(14'($urandom))) : 16'($signed(7'($urandom)));
         return frame;
     endfunction
 
