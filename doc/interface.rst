@@ -261,7 +261,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary-sc
      - 1 bit
    * - 0010
      - MBIST_START
-     - 1 bit; Update-DR sets the start level to the bit shifted in. A run starts on a rising level, and done stays set until the level is cleared
+     - 1 bit; Capture-DR loads the present start level, and Update-DR sets the start level to the bit shifted in. A run starts on a rising level, and done stays set until the level is cleared
    * - 0011
      - MBIST_STATUS
      - 10 bits, captured in Capture-DR: bit 0 done, bits 8:1 fail flags of banks 0 to 7, bit 9 fail flag of the replica. Fail flags are valid only with done
