@@ -19,7 +19,7 @@ Figures come from commit `2ff0207` and the runs named. Runs are described in `ru
 | `bench_bist_cycles` (TAP start to done) | 20,000 | 5,208 | same |
 | bench time, twelve runs at most | 40 s | 145 s over 7 runs: **missed** | same |
 | RTL line and branch coverage | 90% | 98.1% and 95.5% | same |
-| mutants caught, all modules / control | 85% / 70% | 63% / 75%: **all-modules bar missed** | same |
+| mutants caught, all modules / control | 85% / 70% | 83% / 85%: **all-modules bar missed by one** | `signoff run --only mutants` at f76f8eb |
 | constraints in four modes (`sdc`, `constrained`, `exceptions`) | pass | pass | `signoff run --early` on `3_place.odb` (lead_early) |
 | placed cells | about 31,000 (`LANES` 3) | 53,540: **70% over** | place_2 |
 | placed timing, slow corner, func | WNS no worse than -0.42 ns | -0.177 ns | place_3 |
@@ -46,7 +46,7 @@ Open, each with its figure in `signoff/pending` or above:
 - Global-route congestion in the west strip stops detailed routing.
 - Clock tree, routing, GDS, the whole sign-off run and its figures (routed timing per corner, IR drop, DRC, LVS, antennas, power, gate simulation, equivalence, crossings).
 - The bench takes 145 s against 40 s. The simulation runs about 210,000 core cycles a second, and each burst needs about 1,100 baseband samples of 2,500 cycles.
-- Mutants over all modules: 19 of 30 caught against 26.
+- Mutants over all modules: 25 of 30 caught against 26. The five survivors change nothing that a port shows (listed in `signoff/pending`).
 - RTL freeze has not been declared, so the outline is still the first 2.0 mm core and `die_area_um2` has no goal yet.
 
 ## Building and testing
