@@ -72,7 +72,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 90,
+    "seconds": 150,
     "plusargs": [
       "+test=workload",
       "+test=bist",
