@@ -3,14 +3,11 @@ load_stage
 set_dont_use $::env(DONT_USE_CELLS)
 
 # The tree builder gives the macros a tree of their own, balanced only coarsely against the registers.
-# Their clock pins are taken off the clock net here and later join the leaf nets of their read registers,
+# Their clock pins are taken off the clock net here and later join the register tree,
 # so that a macro is never clocked after the registers that take its read data.
-set macro_clock_pins {}
 foreach macro [insts_of_master RM_IHPSG13_*] {
   foreach pin {A_CLK A_BIST_CLK} {
-    set iterm [$macro findITerm $pin]
-    lappend macro_clock_pins [list $iterm [[$iterm getNet] getName]]
-    $iterm disconnect
+    [$macro findITerm $pin] disconnect
   }
 }
 
@@ -27,7 +24,6 @@ clock_tree_synthesis \
   -repair_clock_nets \
   -apply_ndr none
 
-# macro clock pins onto the register tree
 proc register_clock_net { iterm } {
   set inst [$iterm getInst]
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
@@ -36,14 +32,19 @@ proc register_clock_net { iterm } {
   return [[$inst findITerm CLK] getNet]
 }
 
-proc leaf_fanout { net } {
+proc fanout_of { net } {
   return [expr {[llength [$net getITerms]] - 1}]
 }
 
+proc distance { x1 y1 x2 y2 } {
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# Each macro gets a buffer of its own at its clock pin, a sibling of the leaf buffer of its read registers
+# nearest to that pin, so that the macro's clock and its read registers' clock leave the same parent net.
 set block [top_block]
-set sibling_count 0
 foreach macro [insts_of_master RM_IHPSG13_*] {
-  set leaf_nets {}
+  set leaf_buffers {}
   foreach iterm [$macro getITerms] {
     if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
       continue
@@ -51,40 +52,46 @@ foreach macro [insts_of_master RM_IHPSG13_*] {
     foreach load [[$iterm getNet] getITerms] {
       set clock_net [register_clock_net $load]
       if {$clock_net ne "" && $clock_net ne "NULL"} {
-        dict incr leaf_nets [$clock_net getName]
+        set driver [$clock_net getFirstOutput]
+        if {$driver ne "NULL" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+          dict set leaf_buffers [[$driver getInst] getName] [$driver getInst]
+        }
       }
     }
   }
-  if {[dict size $leaf_nets] == 0} {
-    stage_fail "no read register found on [$macro getName]"
-  }
 
-  # the least loaded leaf takes both clock pins if it stays within the fanout limit, else a sibling buffer does
+  set clock_pin [lindex [[$macro findITerm A_CLK] getBBox] 0]
+  set pin_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
+  set pin_y [expr {([$clock_pin yMin] + [$clock_pin yMax]) / 2}]
   set chosen ""
-  foreach name [dict keys $leaf_nets] {
-    set net [$block findNet $name]
-    if {$chosen eq "" || [leaf_fanout $net] < [leaf_fanout $chosen]} {
-      set chosen $net
+  set best 0
+  dict for {name buffer} $leaf_buffers {
+    set parent [[$buffer findITerm A] getNet]
+    if {[fanout_of $parent] >= 8} {
+      continue
+    }
+    lassign [$buffer getLocation] x y
+    if {$chosen eq "" || [distance $x $y $pin_x $pin_y] < $best} {
+      set chosen $buffer
+      set best [distance $x $y $pin_x $pin_y]
     }
   }
-  if {[leaf_fanout $chosen] + 2 > 8} {
-    set leaf_buffer [[$chosen getFirstOutput] getInst]
-    set parent [[$leaf_buffer findITerm A] getNet]
-    set name clkbuf_macro_[incr sibling_count]
-    set sibling [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
-    lassign [$leaf_buffer getLocation] x y
-    $sibling setLocation $x $y
-    $sibling setPlacementStatus PLACED
-    set chosen [odb::dbNet_create $block ${name}_net]
-    $chosen setSigType CLOCK
-    [$sibling findITerm A] connect $parent
-    [$sibling findITerm X] connect $chosen
-    puts "FLOW-CTS [$macro getName] sibling of [$leaf_buffer getName], parent fanout [leaf_fanout $parent]"
+  if {$chosen eq ""} {
+    stage_fail "no leaf buffer of [$macro getName]'s read registers has room on its parent net"
   }
+
+  set name clkbuf_macro_[string map {/ _ \\ {} [ {} ] {} . _} [$macro getName]]
+  set sibling [odb::dbInst_create $block [$chosen getMaster] $name]
+  $sibling setLocation $pin_x $pin_y
+  $sibling setPlacementStatus PLACED
+  set macro_net [odb::dbNet_create $block ${name}_net]
+  $macro_net setSigType CLOCK
+  [$sibling findITerm A] connect [[$chosen findITerm A] getNet]
+  [$sibling findITerm X] connect $macro_net
   foreach pin {A_CLK A_BIST_CLK} {
-    [$macro findITerm $pin] connect $chosen
+    [$macro findITerm $pin] connect $macro_net
   }
-  puts "FLOW-CTS [$macro getName] on [$chosen getName], fanout [leaf_fanout $chosen]"
+  puts "FLOW-CTS [$macro getName] clocked by $name beside [$chosen getName], [format %.0f [dbu $best]] um from its clock pin"
 }
 
 set_propagated_clock [all_clocks]
