@@ -39,8 +39,8 @@ export HOLD_SLACK_MARGIN = 0.04
 export HOLD_MAX_BUFFER_PERCENT = 10
 
 # global route: congested edges above this stop the flow before detailed routing
-export GRT_ADJUST_METAL2 = 0.65
-export GRT_ADJUST_METAL3 = 0.5
+export GRT_ADJUST_METAL2 = 0.3
+export GRT_ADJUST_METAL3 = 0.3
 export GRT_ADJUST_UPPER = 0.15
 export GRT_CONGESTION_ITERATIONS = 30
 export MAX_OVERFLOW = 200

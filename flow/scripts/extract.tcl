@@ -5,3 +5,6 @@ read_db $::env(STAGE_IN)
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(STAGE_OUT)
+if {![file exists $::env(STAGE_OUT)]} {
+  stage_fail "extraction found no wires"
+}
