@@ -11,10 +11,14 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violatio
   -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 slack_line hold
 
-# hold buffers cost setup where gated branches run late, so setup is repaired once more without removing buffers
+# Hold buffers cost setup where gated branches run late, so setup is repaired once more without removing buffers.
+# That pass also resizes delay cells on paths that miss both checks, so hold is repaired last.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp \
   -skip_buffer_removal
 slack_line recovery
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
+  -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+slack_line hold_last
 
 detailed_placement
 require_legal "after repair"
