@@ -46,7 +46,7 @@ Global route
    FLOW-FAIL global route leaves 1724 congested edges, more than 200
    FLOW-TIME route_global 632.33 s 1026704 kB
 
-Of the 1,724 congested edges, 336 lie in the core and 1,388 in the pad ring (1,338 east, 50 west), where 150 nets are sent around the macro field through cells that have no routing capacity. Inside the core the overflow sits in and beside the corridor (x 1,000 to 1,400 um, y 600 to 1,200 um), which is the only way north between the two macro columns, and along the east column's channel ends. The wires through the pad ring cannot be built by the detailed router, so detailed routing was not started. The remedy lies in the floorplan and placement: less traffic through the corridor or a wider corridor, and no net that must leave the channels eastward.
+Of the 1,724 congested edges, 336 lie in the core and 1,388 in the pad ring (1,338 east, 50 west), where 150 nets are sent around the macro field through cells that have no routing capacity. Inside the core the overflow sits in and beside the corridor (x 1,000 to 1,400 um, y 600 to 1,200 um), which is the only way north between the two macro columns, and along the east column's channel ends. The wires through the pad ring cannot be built by the detailed router, so detailed routing was not started. A trial that lowered the reserve to 0.05 over the corridor and the row gap alone by ``set_global_routing_region_adjustment`` was stopped, since the router then reported every layer with about ten times its resources. The remedy lies in the floorplan and placement: less traffic through the corridor or a wider corridor, and no net that must leave the channels eastward.
 
 Not run
 -------
