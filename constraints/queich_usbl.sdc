@@ -84,11 +84,11 @@ if {$test_modes} {
     set_output_delay -clock spi_vclk -max 45.0 $host_outputs
     set_output_delay -clock spi_vclk -min 0.0 $host_outputs
     # asynchronous inputs into synchronizers, 45 ns outside plus one clk period inside
-    set_max_delay 53.333 -from $host_inputs
+    set_max_delay 53.333 -ignore_clock_latency -from $host_inputs
     # no hold check on asynchronous inputs
     set_false_path -hold -from $host_inputs
-    # clk registers to pins sampled on spi_vclk, 45 ns outside plus one clk period inside
-    set_max_delay 53.333 -to $host_outputs
+    # clk registers to pins sampled on spi_vclk, 45 ns outside plus one clk period from the register's clock pin
+    set_max_delay 53.333 -ignore_clock_latency -to $host_outputs
     # no hold check against the unrelated spi_vclk
     set_false_path -hold -to $host_outputs
 }
@@ -123,6 +123,10 @@ if {$test_modes} {
         set_input_delay -clock clk -min 0.0 [get_ports {scan_en test_mode}]
         # test_mode is static and scan_en settles between shift clocks at 50 ns
         set_max_delay 50.0 -from [get_ports {scan_en test_mode}]
+        # scan pins shift at 50 ns with 22 ns outside, not at the core clock
+        set_max_delay 25.0 -from [get_ports {scan_in[*]}]
+        # scan pins shift at 50 ns with 22 ns outside, not at the core clock
+        set_max_delay 25.0 -to [get_ports {scan_out[*]}]
         # no hold check on the static test pins
         set_false_path -hold -from [get_ports {scan_en test_mode}]
     } else {

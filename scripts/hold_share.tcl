@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] stage_database.tcl]
 set limit_pct 8.0
 
 # OpenROAD's resizer names every hold buffer it inserts hold<N>
-set hold_pattern {^hold[0-9]+$}
+set hold_pattern {(^|/)hold[0-9]+$}
 if {[info exists ::env(HOLD_PATTERN)]} {
   set hold_pattern $::env(HOLD_PATTERN)
 }
