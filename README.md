@@ -6,7 +6,7 @@ Queich-USBL is a 16-channel USBL positioning and telemetry burst receiver in IHP
 
 The design is described in `doc/specification.rst` (with `doc/units/`), its ports and registers in `doc/interface.rst`, and the review of the plan in `doc/design_review.rst`.
 
-**The chip is not signed off.** The layout has reached placement and a trial global route; clock tree synthesis has run, detailed routing, GDS and the whole sign-off run have not. See Status below.
+**The chip is not signed off.** The layout has reached the clock tree, repair and global route; detailed routing, the GDS and the whole sign-off run have not been reached, because global routing still overflows. See Status below.
 
 ## Targets and results
 
@@ -27,10 +27,11 @@ Figures come from commit `2ff0207` and the runs named. Runs are described in `ru
 | scan chains | six, balanced within one flop | 1,373 x 3 and 1,372 x 3, lockups at every clock change | place_2, `make scan-shift` |
 | each lane's accumulator loop in one cycle | slack >= 0, no multicycle | +1.90 ns worst (placed, ideal clocks) | `make accumulator-loop` on `3_place.odb` |
 | no unknown control output after reset (Icarus) | none | none | `make reset-xcheck` on the synthesized netlist |
-| global-route overflow | 0 | 6,391, west strip 586 markers: **open** | place_2 |
+| global-route overflow | 0 | 1,783 after the tree, mostly nets sent round the macro field through the pad ring: **open** | route_2 |
+| timing after the tree and repair (flow constraints, propagated clocks) | met | register paths -0.13 ns slow; hold +0.107 ns slow, +0.028 ns fast | route_2 |
 | setup and hold in every mode at slow and fast, routed | met | not yet measured | |
 | static IR drop at the workload's power | 1.6% | not yet measured | |
-| hold buffers | under 8% of cell area | not yet measured after the tree | |
+| hold buffers | under 8% of cell area | 1.10% (670 cells) after the tree | route_2 |
 
 ## Status
 
@@ -43,7 +44,8 @@ Closed:
 
 Open, each with its figure in `signoff/pending` or above:
 - The cell count is about 70% over the plan, mostly in the correlator lanes (about 6,900 cells each against 2,900), the bearing unit and the host interface's FIFO. The function was neither padded nor cut.
-- Global-route congestion in the west strip stops detailed routing.
+- Global-route overflow (1,783 after the tree) stops detailed routing: with the corridor the only northward path between the macro columns, about 150 nets go round the field through the pad ring. The back-end stages (tree, repair, detailed route, antennas, fill, GDS with seal ring) are written, and only the tree and repair have run on the design.
+- The SRAM clock pins arrive 0.25 to 0.5 ns after their read registers, against the plan's rule, though the read paths meet setup at the tree; the equalizer's gated branch arrives 1.85 ns late.
 - Clock tree, routing, GDS, the whole sign-off run and its figures (routed timing per corner, IR drop, DRC, LVS, antennas, power, gate simulation, equivalence, crossings).
 - The bench takes 145 s against 40 s. The simulation runs about 210,000 core cycles a second, and each burst needs about 1,100 baseband samples of 2,500 cycles.
 - Mutants over all modules: 25 of 30 caught against 26. The five survivors change nothing that a port shows (listed in `signoff/pending`).
