@@ -10,7 +10,7 @@ The design is described in `doc/specification.rst` (with `doc/units/`), its port
 
 ## Targets and results
 
-Figures come from commit `2ff0207` and the runs named. Runs are described in `runs/`.
+Figures come from commit `c3a1d90` and the runs named; the placed figures were repeated by a clean-checkout run of `.ci/run` at `ac859e6`. Runs are described in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -22,7 +22,7 @@ Figures come from commit `2ff0207` and the runs named. Runs are described in `ru
 | mutants caught, all modules / control | 85% / 70% | 83% / 85%: **all-modules bar missed by one** | `signoff run --only mutants` at f76f8eb |
 | constraints in four modes (`sdc`, `constrained`, `exceptions`) | pass | pass | `signoff run --early` on `3_place.odb` (lead_early) |
 | placed cells | about 31,000 (`LANES` 3) | 53,540: **70% over** | place_2 |
-| placed timing, slow corner, func | WNS no worse than -0.42 ns | -0.177 ns | place_3 |
+| placed timing, slow corner, func and bist | WNS no worse than -0.42 ns | -0.067 ns (shift and capture +24 ns) | `.ci/run` at `ac859e6` |
 | utilization by the plan's definition | 52% at RTL freeze | 55.9% | place_2 |
 | scan chains | six, balanced within one flop | 1,373 x 3 and 1,372 x 3, lockups at every clock change | place_2, `make scan-shift` |
 | each lane's accumulator loop in one cycle | slack >= 0, no multicycle | +1.90 ns worst (placed, ideal clocks) | `make accumulator-loop` on `3_place.odb` |
@@ -44,7 +44,7 @@ Closed:
 
 Open, each with its figure in `signoff/pending` or above:
 - The cell count is about 70% over the plan, mostly in the correlator lanes (about 6,900 cells each against 2,900), the bearing unit and the host interface's FIFO. The function was neither padded nor cut.
-- Global-route overflow (1,783 after the tree) stops detailed routing: with the corridor the only northward path between the macro columns, about 150 nets go round the field through the pad ring. The back-end stages (tree, repair, detailed route, antennas, fill, GDS with seal ring) are written, and only the tree and repair have run on the design.
+- Global-route overflow (1,783 after the tree) stops detailed routing. Run place_4 traced it: global placement puts the lanes in the north band, so 512 bits of bank read data go north through the corridor and the west strip, and the rest spills over the macro rows and into the pad ring. Fencing each lane beside its banks cleared the west strip but quadrupled the overflow, because the lanes' results, the beamformer bus and logic shared by both channels must then cross. The floorplan needs more vertical capacity (a wider corridor) or fewer crossings (a register stage at the corridor, per-channel read buses kept as their own modules), a change to the plan. Before place_4: with the corridor the only northward path between the macro columns, about 150 nets go round the field through the pad ring. The back-end stages (tree, repair, detailed route, antennas, fill, GDS with seal ring) are written, and only the tree and repair have run on the design.
 - The SRAM clock pins arrive 0.25 to 0.5 ns after their read registers, against the plan's rule, though the read paths meet setup at the tree; the equalizer's gated branch arrives 1.85 ns late.
 - Clock tree, routing, GDS, the whole sign-off run and its figures (routed timing per corner, IR drop, DRC, LVS, antennas, power, gate simulation, equivalence, crossings).
 - The bench takes 145 s against 40 s. The simulation runs about 210,000 core cycles a second, and each burst needs about 1,100 baseband samples of 2,500 cycles.
