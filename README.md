@@ -44,9 +44,9 @@ Closed:
 
 Open, each with its figure in `signoff/pending` or above:
 - The cell count is about 70% over the plan, mostly in the correlator lanes (about 6,900 cells each against 2,900), the bearing unit and the host interface's FIFO. The function was neither padded nor cut.
-- Global-route overflow (1,783 after the tree) stops detailed routing. Run place_4 traced it: global placement puts the lanes in the north band, so 512 bits of bank read data go north through the corridor and the west strip, and the rest spills over the macro rows and into the pad ring. Fencing each lane beside its banks cleared the west strip but quadrupled the overflow, because the lanes' results, the beamformer bus and logic shared by both channels must then cross. The floorplan needs more vertical capacity (a wider corridor) or fewer crossings (a register stage at the corridor, per-channel read buses kept as their own modules), a change to the plan. Before place_4: with the corridor the only northward path between the macro columns, about 150 nets go round the field through the pad ring. The back-end stages (tree, repair, detailed route, antennas, fill, GDS with seal ring) are written, and only the tree and repair have run on the design.
+- Global-route overflow (1,783 after the tree) stops detailed routing. Run place_4 traced it: global placement puts the lanes in the north band, so 512 bits of bank read data go north through the corridor and the west strip, and the rest spills over the macro rows and into the pad ring. Fencing each lane beside its banks cleared the west strip but quadrupled the overflow, because the lanes' results, the beamformer bus and logic shared by both channels must then cross. The floorplan needs more vertical capacity (a wider corridor) or fewer crossings (a register stage at the corridor, per-channel read buses kept as their own modules), a change to the plan. Without fences, about 150 nets go round the macro field through the pad ring. The back-end stages (tree, repair, detailed route, antennas, fill, GDS with seal ring) are written, and only the tree and repair have run on the design.
 - The SRAM clock pins arrive 0.25 to 0.5 ns after their read registers, against the plan's rule, though the read paths meet setup at the tree; the equalizer's gated branch arrives 1.85 ns late.
-- Clock tree, routing, GDS, the whole sign-off run and its figures (routed timing per corner, IR drop, DRC, LVS, antennas, power, gate simulation, equivalence, crossings).
+- Detailed routing, the GDS, the whole sign-off run and its figures (routed timing per corner, IR drop, DRC, LVS, antennas, power, gate simulation, equivalence, crossings).
 - The bench takes 145 s against 40 s. The simulation runs about 210,000 core cycles a second, and each burst needs about 1,100 baseband samples of 2,500 cycles.
 - Mutants over all modules: 25 of 30 caught against 26. The five survivors change nothing that a port shows (listed in `signoff/pending`).
 - RTL freeze has not been declared, so the outline is still the first 2.0 mm core and `die_area_um2` has no goal yet.
