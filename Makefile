@@ -5,6 +5,7 @@ PLACED_DB = build/flow/results/ihp-sg13g2/queich_usbl/base/3_place.odb
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/handoff.mk
 include scripts/checks.mk
 
 .PHONY: test function early cases signoff signoff-run own-checks
