@@ -1,6 +1,6 @@
 ifndef BACKEND_STAGES
 
-BACKEND_MAKE = $(MAKE) --no-print-directory -f $(abspath $(lastword $(MAKEFILE_LIST))) BACKEND_STAGES=1
+BACKEND_MAKE := $(MAKE) --no-print-directory -f $(abspath $(lastword $(MAKEFILE_LIST))) BACKEND_STAGES=1
 
 .PHONY: cts route final routed-timing routed-image
 cts route final routed-timing routed-image: place
