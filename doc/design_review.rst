@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed from the requirements and the plan alone, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault found is listed with the case that shows it, the fix now in the specification and the test or run that covers it. R1 to R14 come from the first review and N1 to N3 from a second reading of the plan.
+The plan was reviewed from the requirements and the plan alone, by working concrete cases through it: area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the design's own hazards. Each fault found is listed with the case that shows it, the fix now in the specification and the test or run that covers it. R1 to R14 come from the first review, N1 to N3 from a second reading of the plan, and N4 onwards from the review of the floorplan change that the first full pass called for.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,8 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - serious
      - The sample counter runs freely, PING_TIME latches it at each ping, and the arrival time counts from the ping that was current at the up peak.
      - ``test=workload``, which has a second ping between the up and down peaks
+   * - N4
+     - With the macro field flush with the south and east core edges, every wire between the channels and the north band must pass the 60 um corridor or the west strip. After the tree, global routing left 1,783 overflowed edges (run route_2), about 150 nets sent round the field through the pad ring, and fencing the lanes beside their banks raised the overflow to 20,756 (run place_4).
+     - serious
+     - The columns stand at the core's west and east edges, and the 539 um between them is the spine, which holds the lanes and the bank control and carries all north-south wiring. The channels grow to 202 um, the replica moves to the north band beside the spine's mouth, signal pads face the north band or the spine, and a net that would cross a column leaves each channel half through a buffer at its spine end. The outline grows to the 52% core at the same time.
+     - global-route overflow in ``make groute`` and the route stage; the floorplan check

@@ -38,12 +38,12 @@ export TNS_END_PERCENT = 50
 export HOLD_SLACK_MARGIN = 0.04
 export HOLD_MAX_BUFFER_PERCENT = 10
 
-# global route: congested edges above this stop the flow before detailed routing
+# global route: any congested edge stops the flow before detailed routing
 export GRT_ADJUST_METAL2 = 0.3
 export GRT_ADJUST_METAL3 = 0.3
 export GRT_ADJUST_UPPER = 0.15
 export GRT_CONGESTION_ITERATIONS = 30
-export MAX_OVERFLOW = 200
+export MAX_OVERFLOW = 0
 export DETAILED_ROUTE_END_ITERATION = 64
 export ANTENNA_ROUNDS = 3
 export DIODE_CELL = sg13g2_antennanp

@@ -50,8 +50,8 @@ export DONT_USE_CELLS += sg13g2_IOPad*
 
 # floorplan
 # core edges on the 0.48 um site and track pitch across and on whole 3.78 um rows up
-export DIE_AREA = 0 0 2712 2712
-export CORE_AREA = 356.16 355.32 2355.84 2354.94
+export DIE_AREA = 0 0 2822 2822
+export CORE_AREA = 356.16 355.32 2464.32 2464.56
 export KEEPOUT_SIDE = 350
 export REMOVE_ABC_BUFFERS = 1
 export MACRO_HALO = 10

@@ -65,7 +65,7 @@ $(RESULTS)/3_1_gpl.odb: $(RESULTS)/2_4_pdn.odb $(SCRIPTS)/global_place.tcl $(COM
 $(RESULTS)/3_2_stitch.odb: $(RESULTS)/3_1_gpl.odb $(SCRIPTS)/scan_stitch.tcl $(COMMON)
 	$(call run_stage,$<,scan_stitch)
 
-$(RESULTS)/3_3_resize.odb: $(RESULTS)/3_2_stitch.odb $(SCRIPTS)/resize.tcl $(COMMON)
+$(RESULTS)/3_3_resize.odb: $(RESULTS)/3_2_stitch.odb $(SCRIPTS)/resize.tcl $(SCRIPTS)/channel_buffers.tcl $(COMMON)
 	$(call run_stage,$<,resize)
 
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_resize.odb $(SCRIPTS)/detail_place.tcl $(COMMON)

@@ -169,8 +169,8 @@ if {!$misplaced} {
 
 # macro rows, columns and orientations
 set macro_plan {
-  0 {0 MX west} 1 {0 MX east} 6 {341 R0 west} 2 {341 R0 east}
-  7 {552 MX west} 3 {552 MX east} 4 {893 R0 west} 5 {893 R0 east}
+  0 {0 MX west} 1 {0 MX east} 6 {393 R0 west} 2 {393 R0 east}
+  7 {605 MX west} 3 {605 MX east} 4 {998 R0 west} 5 {998 R0 east}
 }
 set core_width [dbu [$core dx]]
 set macro_faults 0
@@ -192,8 +192,8 @@ foreach inst [insts_of_master RM_IHPSG13_1P_512x64_c2_bm_bist] {
   if {$column eq "east" && $core_width - $x2 > 1} {
     lappend faults "east column not flush with the core edge"
   }
-  if {$column eq "west" && abs($x1 - 371) > 2} {
-    lappend faults "west column at x $x1, planned 371"
+  if {$column eq "west" && $x1 > 1} {
+    lappend faults "west column not flush with the core edge"
   }
   if {[llength $faults]} {
     fail "bank $bank: [join $faults {, }]"
@@ -202,8 +202,8 @@ foreach inst [insts_of_master RM_IHPSG13_1P_512x64_c2_bm_bist] {
 }
 foreach inst [insts_of_master RM_IHPSG13_1P_512x16_c2_bm_bist] {
   lassign [relative $inst] x1 y1 x2 y2
-  if {$x2 > 371 || $y1 < 191 || $y2 > 893} {
-    fail "replica outside the west strip between the channel mouths"
+  if {$x2 > 785 || $x1 < 500 || $y1 < 1189 || $y1 > 1250 || [$inst getOrient] ne "MX"} {
+    fail "replica not beside the spine's mouth with its pins north"
     incr macro_faults
   }
 }

@@ -9,24 +9,26 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 
 global_route -allow_congestion -congestion_report_file $::env(REPORTS)/congestion.rpt -verbose
 
-# overflow markers in the channels, the corridor and the west strip, in um from the core's south-west corner
+# overflow markers in the channels, the spine and the north band, in um from the core's south-west corner
 set regions {
-  channel_a   {371 191 2000 341}
-  channel_b   {371 743 2000 893}
-  corridor    {1155 0 1215 1085}
-  west_strip  {0 0 371 1100}
-  north_band  {0 1100 2000 2000}
+  channel_a   {0 191 2109 393}
+  channel_b   {0 796 2109 998}
+  spine       {784 0 1324 1189}
+  north_band  {0 1189 2109 2110}
 }
 set core_x [dbu [[core_box] xMin]]
 set core_y [dbu [[core_box] yMin]]
+# the router writes no report when nothing is congested
 set markers {}
-set report [open $::env(REPORTS)/congestion.rpt]
-foreach line [split [read $report] \n] {
-  if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x1 y1 x2 y2]} {
-    lappend markers [list [expr {($x1 + $x2) / 2 - $core_x}] [expr {($y1 + $y2) / 2 - $core_y}]]
+if {[file exists $::env(REPORTS)/congestion.rpt]} {
+  set report [open $::env(REPORTS)/congestion.rpt]
+  foreach line [split [read $report] \n] {
+    if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\)\s*-\s*\(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+      lappend markers [list [expr {($x1 + $x2) / 2 - $core_x}] [expr {($y1 + $y2) / 2 - $core_y}]]
+    }
   }
+  close $report
 }
-close $report
 set summary [open $::env(REPORTS)/congestion_regions.txt w]
 dict for {region box} $regions {
   lassign $box x1 y1 x2 y2

@@ -27,19 +27,18 @@ if {[dict size $banks] != 8 || [llength $replicas] != 1} {
 }
 set replica [lindex $replicas 0]
 
-# macro field: two columns flush with the east core edge, a 60 um corridor between them
+# macro field: one column flush with each side of the core, the spine between them carries the lanes and the wiring north
 set bank_width [dbu [[[dict get $banks 0] getMaster] getWidth]]
 set bank_height [dbu [[[dict get $banks 0] getMaster] getHeight]]
-set corridor 60
+set west_x $core_x
 set east_x [snap_down [expr {$core_x + $core_width - $bank_width}] $site_width]
-set west_x [snap_down [expr {$east_x - $corridor - $bank_width}] $site_width]
 
 # rows start on whole cell rows from the south core edge, MX turns the pins north and R0 keeps them south
 set macro_rows {
   A0 {0   MX 0 1}
-  A1 {341 R0 6 2}
-  B0 {552 MX 7 3}
-  B1 {893 R0 4 5}
+  A1 {393 R0 6 2}
+  B0 {605 MX 7 3}
+  B1 {998 R0 4 5}
 }
 set row_y {}
 dict for {row spec} $macro_rows {
@@ -55,16 +54,16 @@ dict for {row spec} $macro_rows {
   }
 }
 
-# replica in the west strip between the channel mouths, pins south towards channel A
-set replica_height [dbu [[$replica getMaster] getHeight]]
-set mouth_a [expr {[dict get $row_y A1]}]
-set mouth_b [expr {[dict get $row_y B0] + $bank_height}]
-set replica_y [expr {$core_y + round((($mouth_a + $mouth_b) / 2 - $replica_height / 2 - $core_y) / $row_height) * $row_height}]
-set replica_x [snap_down [expr {$core_x + 20}] $site_width]
-$replica setOrient R0
+# replica in the north band beside the spine's mouth, over the west column, pins north; in the spine it would
+# close half of the only way north between the channels
+set replica_width [dbu [[$replica getMaster] getWidth]]
+set top_row_end [expr {[dict get $row_y B1] + $bank_height}]
+set replica_y [expr {$core_y + ceil(($top_row_end + 2 * $::env(MACRO_HALO) - $core_y) / $row_height) * $row_height}]
+set replica_x [snap_down [expr {$west_x + $bank_width - $replica_width}] $site_width]
+$replica setOrient MX
 $replica setLocation [um $replica_x] [um $replica_y]
 $replica setPlacementStatus FIRM
-puts "FLOW-MACRO replica R0 at [format %.2f [expr {$replica_x - $core_x}]] [format %.2f [expr {$replica_y - $core_y}]]"
+puts "FLOW-MACRO replica MX at [format %.2f [expr {$replica_x - $core_x}]] [format %.2f [expr {$replica_y - $core_y}]]"
 
 # halos as hard blockages around every macro
 set halo $::env(MACRO_HALO)
@@ -80,7 +79,9 @@ foreach inst $macros {
 
 # no pins face the gap between rows A1 and B0
 set gap_bottom [expr {[dict get $row_y A1] + $bank_height}]
-odb::dbBlockage_create [top_block] [um $west_x] [um $gap_bottom] [$core xMax] [um [dict get $row_y B0]]
+foreach x [list $west_x $east_x] {
+  odb::dbBlockage_create [top_block] [um $x] [um $gap_bottom] [um [expr {$x + $bank_width}]] [um [dict get $row_y B0]]
+}
 
 # keep-out corner for the process monitor
 set keepout $::env(KEEPOUT_SIDE)

@@ -1,10 +1,11 @@
 # pad centres in um along each edge, counted from the core's south-west corner
+# signal pads of the west, south and east edges face the north band and the spine, where the macro columns leave room for their wiring
 # west and east run south to north, north and south run west to east
 set pad_plan {
   IO_WEST {
-    u_pad_iovss_w 60 u_pad_tdm_data_0 220 u_pad_tdm_data_1 380 u_pad_tdm_data_2 540
-    u_pad_tdm_data_3 700 u_pad_tdm_fsync 860 u_pad_tdm_bclk 1020 u_pad_clk 1180
-    u_pad_vdd_w 1340 u_pad_rst_n 1500 u_pad_vss_w 1660 u_pad_iovdd_w 1820
+    u_pad_iovss_w 200 u_pad_vdd_w 450 u_pad_vss_w 700 u_pad_iovdd_w 950
+    u_pad_rst_n 1250 u_pad_tdm_data_0 1350 u_pad_tdm_data_1 1450 u_pad_tdm_data_2 1550
+    u_pad_tdm_data_3 1650 u_pad_tdm_fsync 1750 u_pad_tdm_bclk 1850 u_pad_clk 1950
   }
   IO_NORTH {
     u_pad_iovss_n 60 u_pad_spi_sclk 220 u_pad_spi_cs_n 380 u_pad_vdd_n 540
@@ -12,16 +13,16 @@ set pad_plan {
     u_pad_ping_sync 1340 u_pad_iovdd_n 1500
   }
   IO_SOUTH {
-    u_pad_jtag_trst_n 0 u_pad_jtag_tck 120 u_pad_jtag_tms 240 u_pad_jtag_tdi 360
-    u_pad_jtag_tdo 480 u_pad_vdd_s 600 u_pad_test_mode 720 u_pad_scan_en 840
-    u_pad_vss_s 960 u_pad_scan_in_0 1080 u_pad_scan_out_0 1200 u_pad_scan_in_1 1320
-    u_pad_scan_out_1 1440 u_pad_iovdd_s 1560 u_pad_scan_in_2 1680 u_pad_scan_out_2 1800
-    u_pad_iovss_s 1920
+    u_pad_vdd_s 100 u_pad_vss_s 250 u_pad_scan_in_0 400 u_pad_scan_out_0 530
+    u_pad_iovdd_s 650 u_pad_test_mode 760 u_pad_scan_en 850 u_pad_jtag_trst_n 940
+    u_pad_jtag_tck 1030 u_pad_jtag_tms 1120 u_pad_jtag_tdi 1210 u_pad_jtag_tdo 1300
+    u_pad_scan_in_1 1420 u_pad_scan_out_1 1540 u_pad_iovss_s 1660 u_pad_scan_in_2 1780
+    u_pad_scan_out_2 1900
   }
   IO_EAST {
-    u_pad_iovss_e 40 u_pad_scan_in_3 200 u_pad_scan_out_3 320 u_pad_vdd_e0 460
-    u_pad_vss_e0 600 u_pad_scan_in_4 760 u_pad_scan_out_4 880 u_pad_vdd_e1 1020
-    u_pad_scan_in_5 1160 u_pad_scan_out_5 1280 u_pad_vss_e1 1420 u_pad_iovdd_e 1560
+    u_pad_iovss_e 100 u_pad_vdd_e0 330 u_pad_vss_e0 560 u_pad_vdd_e1 790
+    u_pad_vss_e1 1020 u_pad_scan_in_3 1230 u_pad_scan_out_3 1330 u_pad_scan_in_4 1430
+    u_pad_scan_out_4 1530 u_pad_scan_in_5 1630 u_pad_scan_out_5 1720 u_pad_iovdd_e 1900
   }
 }
 

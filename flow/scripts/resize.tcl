@@ -2,6 +2,9 @@ source [file join [file dirname [info script]] load.tcl]
 load_stage
 
 set_dont_use $::env(DONT_USE_CELLS)
+
+# nets that would cross a macro column leave each channel at its spine end
+source [file join [file dirname [info script]] channel_buffers.tcl]
 estimate_parasitics -placement
 
 # slew, capacitance and fanout repair, then one tie cell per load

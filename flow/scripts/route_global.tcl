@@ -33,13 +33,38 @@ if {$overflow > $::env(MAX_OVERFLOW)} {
   stage_fail "global route leaves $overflow congested edges, more than $::env(MAX_OVERFLOW)"
 }
 
+# repair on global-route parasitics, each step legalized and rerouted incrementally
+estimate_parasitics -global_routing
+slack_line groute
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/route_congestion_design.rpt
+estimate_parasitics -global_routing
+slack_line design
+
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
+  -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+global_route -start_incremental
+detailed_placement
+require_legal "after repair on global-route parasitics"
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/route_congestion_timing.rpt
+estimate_parasitics -global_routing
+slack_line timing
+set overflow [overflow_markers $::env(REPORTS)/route_congestion_timing.rpt]
+puts "FLOW-OVERFLOW $overflow congested edges after repair"
+if {$overflow > $::env(MAX_OVERFLOW)} {
+  stage_fail "global route leaves $overflow congested edges after repair, more than $::env(MAX_OVERFLOW)"
+}
+
 # antenna diodes, legalized and routed into the global route
 repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
 require_legal "after antenna repair"
 puts "FLOW-DIODES [llength [insts_of_master $::env(DIODE_CELL)]] antenna diodes"
 
 estimate_parasitics -global_routing
-slack_line groute
+slack_line antenna
 report_units $::env(REPORTS)/route_cells.txt
 
 save_stage

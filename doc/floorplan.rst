@@ -1,0 +1,91 @@
+Floorplan
+=========
+
+The die is 2,822 um square. The core is 2,108.16 x 2,109.24 um and starts 356.16 um from the die's west edge and 355.32 um from its south edge, on the 0.48 um site and track pitch across and on whole 3.78 um rows up. Between the core and the die edge lie the pad ring of 180 um pads, the 70 um bond pads and the seal ring.
+
+The outline was fixed at RTL freeze from the placed cell area of the first full pass, with scan flops, clock tree and repair buffers in it: 1,001,705 um2 of standard cells (run route_2) and 1,246,128 um2 of macros give 52.0% of the core less the keep-out. Utilization here means standard cells without fill and decap, plus macros, over the core area less the keep-out. The sign-off command's own figure counts the whole core and reads lower.
+
+Regions
+-------
+
+Coordinates are in um from the core's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - west column
+     - x 0 to 784.48, y 0 to 1,189.26
+     - banks 0, 6, 7 and 4, flush with the west core edge
+   * - east column
+     - x 1,323.36 to 2,107.84, y 0 to 1,189.26
+     - banks 1, 2, 3 and 5, flush with the east core edge
+   * - spine
+     - x 784.48 to 1,323.36, y 0 to 1,189.26
+     - the correlator lanes, the bank control and the wiring between the channels and the north band
+   * - row A0
+     - y 0 to 191.34, MX (pins north)
+     - bank 0 west, bank 1 east
+   * - channel A
+     - y 191.34 to 393.12
+     - bank ports of banks 0, 6, 1 and 2
+   * - row A1
+     - y 393.12 to 584.46, R0 (pins south)
+     - bank 6 west, bank 2 east
+   * - row B0
+     - y 604.80 to 796.14, MX (pins north)
+     - bank 7 west, bank 3 east
+   * - channel B
+     - y 796.14 to 997.92
+     - bank ports of banks 7, 4, 3 and 5
+   * - row B1
+     - y 997.92 to 1,189.26, R0 (pins south)
+     - bank 4 west, bank 5 east
+   * - replica
+     - x 547.68 to 784.48, y 1,209.60 to 1,400.94, MX (pins north)
+     - the replica macro, beside the spine's mouth
+   * - north band
+     - y 1,189.26 to 2,109.24
+     - TDM receivers and capture at the west pads, detector, bearing unit, beamformer, equalizer, host interface and FIFO under the SPI pads
+   * - keep-out
+     - x 1,758.16 to 2,108.16, y 1,759.24 to 2,109.24
+     - nothing: no cell, signal wire or strap
+
+The macros block Metal1 to Metal4 and Metal5 runs east to west, so a wire can cross a macro row only on Metal5 and only east to west. North-south wiring between the channels and the north band therefore runs in the spine, which is the only gap between the columns. The 20 um between rows A1 and B0, where no pins face, is a hard placement blockage in each column. Every macro has a 10 um halo.
+
+The global router takes the shortest way round a column, through the gap between the core and the pad ring, where no track can be built. The flow therefore splits every net whose straight wire would cross a column (``flow/scripts/channel_buffers.tcl``): a buffer at the spine end of each channel half drives the pins inside the half, and a buffer there takes a driver inside the half out to the rest of the net. Cells within 150 um of the spine count as being in it.
+
+Pads
+----
+
+The requirements fix each pad's edge. Along the west and south edges, the signal pads face the north band and the spine, since a wire from a pad beside a column would have to go round it. Supply pads sit beside the columns, where they feed the core ring directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pads, in order (centre in um along the core edge)
+   * - west, south to north
+     - ``iovss`` 200, ``vdd`` 450, ``vss`` 700, ``iovdd`` 950, ``rst_n`` 1,250, ``tdm_data[0..3]`` 1,350 to 1,650, ``tdm_fsync`` 1,750, ``tdm_bclk`` 1,850, ``clk`` 1,950
+   * - north, west to east
+     - ``iovss`` 60, ``spi_sclk`` 220, ``spi_cs_n`` 380, ``vdd`` 540, ``spi_mosi`` 700, ``spi_miso`` 860, ``vss`` 1,020, ``irq`` 1,180, ``ping_sync`` 1,340, ``iovdd`` 1,500
+   * - south, west to east
+     - ``vdd`` 100, ``vss`` 250, ``scan_in[0]`` 400, ``scan_out[0]`` 530, ``iovdd`` 650, ``test_mode`` 760, ``scan_en`` 850, ``jtag_trst_n`` 940, ``jtag_tck`` 1,030, ``jtag_tms`` 1,120, ``jtag_tdi`` 1,210, ``jtag_tdo`` 1,300, ``scan_in[1]`` 1,420, ``scan_out[1]`` 1,540, ``iovss`` 1,660, ``scan_in[2]`` 1,780, ``scan_out[2]`` 1,900
+   * - east, south to north
+     - ``iovss`` 100, ``vdd`` 330, ``vss`` 560, ``vdd`` 790, ``vss`` 1,020, ``scan_in[3]`` 1,230, ``scan_out[3]`` 1,330, ``scan_in[4]`` 1,430, ``scan_out[4]`` 1,530, ``scan_in[5]`` 1,630, ``scan_out[5]`` 1,720, ``iovdd`` 1,900
+
+Every pad keeps an I/O filler on both sides, because the kit's supply pads break its spacing rules where they abut another pad.
+
+Power grid
+----------
+
+A ring of TopMetal1 and TopMetal2, 10 um wide, runs round the core and is fed by the five VDD and five VSS pads. TopMetal1 straps run north to south and TopMetal2 straps east to west, 4 and 6 um wide at a 100 um pitch, and Metal1 rails follow the rows. Over every macro, Metal5 straps 2 um wide at a 20 um pitch cross its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and join TopMetal1 above.
+
+The strap pitch comes from the drop budget of 1.6% of 1.2 V, 19 mV on each rail. A current I spread over the core and fed from the ring drops about 0.074 I Rs at the centre, where Rs is the strap sheet resistance times pitch over width. An assumed 0.15 W (125 mA, 86 mW of it in the nine macros) and TopMetal1 at 4 um every 100 um give 0.53 ohm per square and about 5 mV, which leaves the rest for the ring, the rails and the macro straps.
+
+Clock trees
+-----------
+
+Each of ``clk``, ``tdm_bclk`` and ``jtag_tck`` gets its own tree from its pad. Liberty's fanout limit of 8 holds on clock nets, so leaf clusters have at most 8 sinks within 60 um, and buffers repeat every 100 um. The macros' clock pins are taken off the net before the tree is built and each then gets a buffer of its own, hung from the parent of the leaf buffer that clocks its read registers, so that a macro is never clocked after the registers that take its read data. After the tree, the constraints are read again so that port budgets count from the clock arrivals, and setup and hold are repaired at the slow and fast corners together.
