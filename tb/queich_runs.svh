@@ -174,7 +174,40 @@
         reg_read(REG_COUNTERS, value);
         check(value == 32'h0100_0000, $sformatf("COUNTERS %08h after BIST, one refused write expected", value));
         tdm_loud = 0;
+        bist_cut();
         tdm_mode = TDM_IDLE;
+    endtask
+
+    // A chip reset cuts a second run between the middle of up(r0, w1) and the middle of up(r1, w0),
+    // 1,280 to 2,290 cycles into the March, while replica words 379 to 383 hold the ones of w1.
+    // The macros keep them through the reset, so steady traffic gives every lane a running peak.
+    task automatic bist_cut();
+        logic [63:0] out;
+        logic [31:0] status;
+        longint      capture_clk;
+        longint      update_clk;
+        realtime     release_at;
+
+        tap_expect_ir(IR_MBIST_START, "MBIST_START");
+        tap_dr(1, 64'h1, out, capture_clk, update_clk);
+        check(out[0] === 1'b0, $sformatf("MBIST_START captured %b before the run to be cut, not 0", out[0]));
+        reg_read(REG_STATUS, status);
+        check(status[6] === 1'b1, "STATUS.BIST_ACTIVE clear in the run to be cut");
+        tdm_steady = 1;
+        release_at = real'(update_clk + longint'($urandom_range(1550, 2050))) * clk_period_ns + CHIP_RESET_NS;
+        chip_reset(release_at, 0);
+
+        // the TAP keeps the start level, and the cut run never reports done
+        tap_expect_ir(IR_MBIST_STATUS, "MBIST_STATUS");
+        tap_dr(10, 64'h0, out, capture_clk, update_clk);
+        check(out[0] === 1'b0, "MBIST_STATUS done set after a chip reset cut the run");
+        tap_expect_ir(IR_MBIST_START, "MBIST_START");
+        tap_dr(1, 64'h0, out, capture_clk, update_clk);
+        check(out[0] === 1'b1, $sformatf("MBIST_START captured %b after a chip reset, not the start level 1", out[0]));
+
+        tdm_wait_periods(8);
+        check_lane_peaks(0, "steady traffic after a chip reset cut BIST");
+        tdm_steady = 0;
     endtask
 
     // registers, masks and SPI framing, every transfer at a random phase to clk

@@ -88,12 +88,18 @@
 
     // traffic frames carry small random samples, so they keep the lanes busy and raise no burst.
     // Loud traffic goes to a quarter of full scale, so that one replica word gives a magnitude.
+    // Steady traffic holds every channel at full scale, which the capture turns into I samples of
+    // alternating sign and Q near 0, so that a few replica words of one value give a fixed magnitude.
     bit tdm_loud = 0;
+    bit tdm_steady = 0;
 
     function automatic logic [255:0] traffic_frame();
         logic [255:0] frame;
         for (int c = 0; c < 16; c++)
-            frame[16 * c +: 16] = tdm_loud ? 16'($signed(14'($urandom))) : 16'($signed(7'($urandom)));
+            if (tdm_steady)
+                frame[16 * c +: 16] = 16'h7FFF;
+            else
+                frame[16 * c +: 16] = tdm_loud ? 16'($signed(14'($urandom))) : 16'($signed(7'($urandom)));
         return frame;
     endfunction
 
