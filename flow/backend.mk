@@ -2,8 +2,8 @@ ifndef BACKEND_STAGES
 
 BACKEND_MAKE := $(MAKE) --no-print-directory -f $(abspath $(lastword $(MAKEFILE_LIST))) BACKEND_STAGES=1
 
-.PHONY: cts route final routed-timing routed-image
-cts route final routed-timing routed-image: place
+.PHONY: cts route eco final routed-timing routed-image
+cts route eco final routed-timing routed-image: place
 	$(BACKEND_MAKE) $@
 
 else
@@ -60,9 +60,10 @@ define run_stage
 	@grep -E "^FLOW-" $(LOGS)/$(2).log || true
 endef
 
-.PHONY: cts route final routed-timing routed-image
+.PHONY: cts route eco final routed-timing routed-image
 cts: $(RESULTS)/4_2_repair.odb
 route: $(RESULTS)/5_3_antenna.odb
+eco: $(RESULTS)/5_4_eco.odb
 final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb $(SCRIPTS)/cts.tcl $(COMMON)
@@ -80,7 +81,11 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(SCRIPTS)/route.tcl $(COMMON)
 $(RESULTS)/5_3_antenna.odb: $(RESULTS)/5_2_route.odb $(SCRIPTS)/antenna.tcl $(COMMON)
 	$(call run_stage,$<,antenna)
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_3_antenna.odb $(SCRIPTS)/finish.tcl $(COMMON)
+# setup and hold repaired on the extracted wires, touched nets routed again
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_antenna.odb $(SCRIPTS)/eco.tcl $(COMMON)
+	$(call run_stage,$<,eco)
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_4_eco.odb $(SCRIPTS)/finish.tcl $(COMMON)
 	$(call run_stage,$<,finish)
 
 # GDS from the final DEF and the kit's cell, pad and macro layouts, with seal ring, then the kit's metal fill

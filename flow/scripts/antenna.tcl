@@ -1,10 +1,11 @@
 source [file join [file dirname [info script]] backend.tcl]
 load_clocked_stage
 
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
 proc route_again {} {
   detailed_route \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $::env(REPORTS)/antenna_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
     -save_guide_updates \

@@ -1,0 +1,105 @@
+source [file join [file dirname [info script]] backend.tcl]
+load_clocked_stage
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
+
+# parasitics extracted from the routed wires, one set of rules for both corners
+set spef [file rootname $::env(STAGE_OUT)]_before.spef
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+slack_line routed
+
+# cells and connections before the repair
+set block [top_block]
+set before_cells {}
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+set before_pins {}
+foreach net [$block getNets] {
+  dict set before_pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
+
+# repair on the extracted parasitics; new and changed nets get global-route estimates
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
+  -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+slack_line repaired
+
+# only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+require_legal "after the repair"
+
+# wires of every net whose pins changed, moved or were resized are routed again
+set touched {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  set changed [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $pins}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {![dict exists $before_cells $inst_name]
+          || [dict get $before_cells $inst_name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    lappend touched $net
+  }
+}
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "FLOW-ECO [llength $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/eco_congestion.rpt
+
+detailed_route \
+  -output_drc $::env(REPORTS)/eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -save_guide_updates \
+  -verbose 1
+puts "FLOW-ROUTE [detailed_route_num_drvs] violations after the repair"
+set antennas [check_antennas -report_file $::env(REPORTS)/eco_antenna.rpt]
+puts "FLOW-ANTENNA after the repair $antennas nets"
+
+# slack on the wires as built
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef [file rootname $::env(STAGE_OUT)]_after.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner [file rootname $::env(STAGE_OUT)]_after.spef
+}
+slack_line eco
+
+save_stage
