@@ -301,6 +301,8 @@ Collisions
      - the datapath is held in reset from two cycles before the BIST port takes over until two cycles after it hands back; the frame in progress is lost, and the replica must be loaded again
    * - SPI access during BIST
      - served; replica writes are refused
+   * - chip reset during BIST
+     - the run stops and done stays 0; the start level, which lives in the TAP outside the chip reset, starts no new run until it is cleared and set again. The macros keep part of the March's pattern, and a word under access when the reset cuts ``A_BIST_EN`` may be corrupted, so the replica must be loaded again
    * - datapath reset during a transfer to the FIFO
      - the FIFO empties; a SPI read in progress returns the word it had already taken
    * - TDM reset in the middle of a slot
