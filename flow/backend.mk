@@ -17,6 +17,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 include $(FLOW_DIR)/config.mk
 include $(PLATFORM_DIR)/config.mk
+include $(FLOW_DIR)/content.mk
 export PLATFORM_DIR WORK_HOME FLOW_VARIANT
 
 RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
@@ -66,26 +67,26 @@ route: $(RESULTS)/5_3_antenna.odb
 eco: $(RESULTS)/5_4_eco.odb
 final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 
-$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb $(SCRIPTS)/cts.tcl $(COMMON)
+$(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb $(call content,$(SCRIPTS)/cts.tcl $(COMMON))
 	$(call run_stage,$<,cts)
 
-$(RESULTS)/4_2_repair.odb: $(RESULTS)/4_1_cts.odb $(SCRIPTS)/post_cts.tcl $(COMMON)
+$(RESULTS)/4_2_repair.odb: $(RESULTS)/4_1_cts.odb $(call content,$(SCRIPTS)/post_cts.tcl $(COMMON))
 	$(call run_stage,$<,post_cts)
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_2_repair.odb $(SCRIPTS)/route_global.tcl $(COMMON)
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_2_repair.odb $(call content,$(SCRIPTS)/route_global.tcl $(COMMON))
 	$(call run_stage,$<,route_global)
 
-$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(SCRIPTS)/route.tcl $(COMMON)
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(call content,$(SCRIPTS)/route.tcl $(COMMON))
 	$(call run_stage,$<,route)
 
-$(RESULTS)/5_3_antenna.odb: $(RESULTS)/5_2_route.odb $(SCRIPTS)/antenna.tcl $(COMMON)
+$(RESULTS)/5_3_antenna.odb: $(RESULTS)/5_2_route.odb $(call content,$(SCRIPTS)/antenna.tcl $(COMMON))
 	$(call run_stage,$<,antenna)
 
 # setup and hold repaired on the extracted wires, touched nets routed again
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_antenna.odb $(SCRIPTS)/eco.tcl $(COMMON)
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_antenna.odb $(call content,$(SCRIPTS)/eco.tcl $(COMMON))
 	$(call run_stage,$<,eco)
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_4_eco.odb $(SCRIPTS)/finish.tcl $(COMMON)
+$(RESULTS)/6_final.odb: $(RESULTS)/5_4_eco.odb $(call content,$(SCRIPTS)/finish.tcl $(COMMON))
 	$(call run_stage,$<,finish)
 
 # GDS from the final DEF and the kit's cell, pad and macro layouts, with seal ring, then the kit's metal fill
@@ -95,7 +96,7 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
 DIE_WIDTH = $(word 3,$(DIE_AREA))
 DIE_HEIGHT = $(word 4,$(DIE_AREA))
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(SCRIPTS)/gds.py
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(call content,$(SCRIPTS)/gds.py)
 	@echo "stage gds: 6_final.def -> 6_final.gds"
 	@$(KIT_ENV) /usr/bin/time -f "FLOW-TIME gds %e s %M kB" $(KIT_KLAYOUT) -r $(SCRIPTS)/gds.py \
 	  -rd def_file=$(RESULTS)/6_final.def -rd top=$(DESIGN_NAME) -rd tech_file=$(KLAYOUT_TECH_FILE) \
@@ -113,12 +114,12 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(SCRIPTS)/gds.py
 
 # routed timing at the slow and fast corners in every mode, from parasitics extracted once
 MODES = func bist shift capture
-$(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb $(SCRIPTS)/extract.tcl
+$(RESULTS)/6_final.spef: $(RESULTS)/6_final.odb $(call content,$(SCRIPTS)/extract.tcl)
 	$(call run_stage,$<,extract)
 
 routed-timing: $(REPORTS)/routed_timing.txt
 
-$(REPORTS)/routed_timing.txt: $(RESULTS)/6_final.spef $(SCRIPTS)/routed_timing.tcl $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
+$(REPORTS)/routed_timing.txt: $(RESULTS)/6_final.spef $(call content,$(SCRIPTS)/routed_timing.tcl $(wildcard $(FLOW_ROOT)/constraints/*.sdc))
 	@for mode in $(MODES); do \
 	  echo "stage routed_timing: $$mode"; \
 	  ( cd $(FLOW_ROOT) && STAGE_IN=$(RESULTS)/6_final.odb SPEF=$< MODE=$$mode MODE_SDC=$(FLOW_ROOT)/constraints/$$mode.sdc \

@@ -52,19 +52,19 @@ $(SPEF_VIEW): $(FINAL_SPEF)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(ABSTRACT_VIEWS) &: $(FINAL_DB) $(SCRIPTS)/handoff.tcl
+$(ABSTRACT_VIEWS) &: $(FINAL_DB) $(call content,$(SCRIPTS)/handoff.tcl)
 	$(call run_handoff,abstract)
 
 # functional mode, one corner a session
 $(HANDOFF_DIR)/$(DESIGN_NAME)_slow_1p08V_125C.lib: CORNER = slow
 $(HANDOFF_DIR)/$(DESIGN_NAME)_typ_1p20V_25C.lib: CORNER = typ
 $(HANDOFF_DIR)/$(DESIGN_NAME)_fast_1p32V_m40C.lib: CORNER = fast
-$(LIBERTY_VIEWS): $(FINAL_DB) $(FINAL_SPEF) $(SCRIPTS)/handoff.tcl $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/$(DESIGN_NAME).sdc
+$(LIBERTY_VIEWS): $(FINAL_DB) $(FINAL_SPEF) $(call content,$(SCRIPTS)/handoff.tcl $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/$(DESIGN_NAME).sdc)
 	$(call run_handoff,liberty,$(CORNER),LIBERTY=$@ SPEF=$(FINAL_SPEF) MODE_SDC=$(CONSTRAINTS)/func.sdc)
 
 # each mode's file sources the shared one beside it
-$(HANDOFF_DIR)/sdc/%.sdc: $(CONSTRAINTS)/%.sdc
+$(HANDOFF_DIR)/sdc/%.sdc: $(STAMPS)/constraints/%.sdc.md5
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(CONSTRAINTS)/$*.sdc $@
 
 endif

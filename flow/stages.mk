@@ -7,6 +7,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 include $(FLOW_DIR)/config.mk
 include $(PLATFORM_DIR)/config.mk
+include $(FLOW_DIR)/content.mk
 export PLATFORM_DIR WORK_HOME FLOW_VARIANT
 
 RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
@@ -31,7 +32,7 @@ endef
 .PHONY: synth
 synth: $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_synth.odb: $(VERILOG_FILES) $(FLOW_DIR)/config.mk $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
+$(RESULTS)/1_synth.odb: $(call content,$(VERILOG_FILES) $(FLOW_DIR)/config.mk $(wildcard $(FLOW_ROOT)/constraints/*.sdc))
 	mkdir -p $(WORK_HOME)
 	echo "source $(FLOW_SDC)" > $(SDC_FILE)
 	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
@@ -43,32 +44,32 @@ $(RESULTS)/1_synth.odb: $(VERILOG_FILES) $(FLOW_DIR)/config.mk $(wildcard $(FLOW
 .PHONY: floorplan
 floorplan: $(RESULTS)/2_4_pdn.odb
 
-$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/pads.tcl $(COMMON)
+$(RESULTS)/2_1_floorplan.odb: $(RESULTS)/1_synth.odb $(call content,$(SCRIPTS)/floorplan.tcl $(SCRIPTS)/pads.tcl $(COMMON))
 	$(call run_stage,$<,floorplan)
 
-$(RESULTS)/2_2_macros.odb: $(RESULTS)/2_1_floorplan.odb $(SCRIPTS)/macros.tcl $(COMMON)
+$(RESULTS)/2_2_macros.odb: $(RESULTS)/2_1_floorplan.odb $(call content,$(SCRIPTS)/macros.tcl $(COMMON))
 	$(call run_stage,$<,macros)
 
-$(RESULTS)/2_3_scan.odb: $(RESULTS)/2_2_macros.odb $(SCRIPTS)/scan_replace.tcl $(COMMON)
+$(RESULTS)/2_3_scan.odb: $(RESULTS)/2_2_macros.odb $(call content,$(SCRIPTS)/scan_replace.tcl $(COMMON))
 	$(call run_stage,$<,scan_replace)
 
-$(RESULTS)/2_4_pdn.odb: $(RESULTS)/2_3_scan.odb $(SCRIPTS)/pdn.tcl $(COMMON)
+$(RESULTS)/2_4_pdn.odb: $(RESULTS)/2_3_scan.odb $(call content,$(SCRIPTS)/pdn.tcl $(COMMON))
 	$(call run_stage,$<,pdn)
 
 # placement, scan stitching, repair and legalization
 .PHONY: place
 place: $(RESULTS)/3_place.odb place-timing
 
-$(RESULTS)/3_1_gpl.odb: $(RESULTS)/2_4_pdn.odb $(SCRIPTS)/global_place.tcl $(COMMON)
+$(RESULTS)/3_1_gpl.odb: $(RESULTS)/2_4_pdn.odb $(call content,$(SCRIPTS)/global_place.tcl $(COMMON))
 	$(call run_stage,$<,global_place)
 
-$(RESULTS)/3_2_stitch.odb: $(RESULTS)/3_1_gpl.odb $(SCRIPTS)/scan_stitch.tcl $(COMMON)
+$(RESULTS)/3_2_stitch.odb: $(RESULTS)/3_1_gpl.odb $(call content,$(SCRIPTS)/scan_stitch.tcl $(COMMON))
 	$(call run_stage,$<,scan_stitch)
 
-$(RESULTS)/3_3_resize.odb: $(RESULTS)/3_2_stitch.odb $(SCRIPTS)/resize.tcl $(SCRIPTS)/channel_buffers.tcl $(COMMON)
+$(RESULTS)/3_3_resize.odb: $(RESULTS)/3_2_stitch.odb $(call content,$(SCRIPTS)/resize.tcl $(SCRIPTS)/channel_buffers.tcl $(COMMON))
 	$(call run_stage,$<,resize)
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_resize.odb $(SCRIPTS)/detail_place.tcl $(COMMON)
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_resize.odb $(call content,$(SCRIPTS)/detail_place.tcl $(COMMON))
 	$(call run_stage,$<,detail_place)
 
 .PHONY: place-timing
@@ -76,7 +77,7 @@ place-timing: $(REPORTS)/place_timing.txt
 
 # placed timing at the slow corner in every mode, each in a session of its own
 MODES = func bist shift capture
-$(REPORTS)/place_timing.txt: $(RESULTS)/3_place.odb $(SCRIPTS)/report_modes.tcl $(wildcard $(FLOW_ROOT)/constraints/*.sdc)
+$(REPORTS)/place_timing.txt: $(RESULTS)/3_place.odb $(call content,$(SCRIPTS)/report_modes.tcl $(wildcard $(FLOW_ROOT)/constraints/*.sdc))
 	@mkdir -p $(LOGS) $(REPORTS)
 	@for mode in $(MODES); do \
 	  echo "stage report_modes: $$mode"; \
@@ -91,7 +92,7 @@ $(REPORTS)/place_timing.txt: $(RESULTS)/3_place.odb $(SCRIPTS)/report_modes.tcl 
 .PHONY: groute
 groute: $(RESULTS)/5_1_groute.odb
 
-$(RESULTS)/5_1_groute.odb: $(RESULTS)/3_place.odb $(SCRIPTS)/global_route.tcl $(COMMON)
+$(RESULTS)/5_1_groute.odb: $(RESULTS)/3_place.odb $(call content,$(SCRIPTS)/global_route.tcl $(COMMON))
 	$(call run_stage,$<,global_route)
 
 # floorplan and scan targets held on the placed database
