@@ -40,8 +40,26 @@ proc distance { x1 y1 x2 y2 } {
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
-# Each macro gets a buffer of its own at its clock pin, a sibling of the leaf buffer of its read registers
-# nearest to that pin, so that the macro's clock and its read registers' clock leave the same parent net.
+# the clock net a given number of buffer levels above a leaf buffer, if it has room for one more load
+set macro_levels 3
+proc tap_above { buffer levels } {
+  set net [[$buffer findITerm A] getNet]
+  for {set level 1} {$level < $levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {[fanout_of $net] >= 8} {
+    return ""
+  }
+  return $net
+}
+
+# Each macro gets a buffer of its own at its clock pin, a sibling of the grandparent of the leaf buffer that
+# clocks its nearest read registers. The read registers spread over several branches, and a sibling of the
+# leaf itself reached the macro 0.4 to 0.6 ns after them at the slow corner with derates.
 set block [top_block]
 foreach macro [insts_of_master RM_IHPSG13_*] {
   set leaf_buffers {}
@@ -66,18 +84,19 @@ foreach macro [insts_of_master RM_IHPSG13_*] {
   set chosen ""
   set best 0
   dict for {name buffer} $leaf_buffers {
-    set parent [[$buffer findITerm A] getNet]
-    if {[fanout_of $parent] >= 8} {
+    set tap [tap_above $buffer $macro_levels]
+    if {$tap eq ""} {
       continue
     }
     lassign [$buffer getLocation] x y
     if {$chosen eq "" || [distance $x $y $pin_x $pin_y] < $best} {
       set chosen $buffer
+      set chosen_tap $tap
       set best [distance $x $y $pin_x $pin_y]
     }
   }
   if {$chosen eq ""} {
-    stage_fail "no leaf buffer of [$macro getName]'s read registers has room on its parent net"
+    stage_fail "no branch above the leaf buffers of [$macro getName]'s read registers has room"
   }
 
   set name clkbuf_macro_[string map {/ _ \\ {} [ {} ] {} . _} [$macro getName]]
@@ -86,12 +105,12 @@ foreach macro [insts_of_master RM_IHPSG13_*] {
   $sibling setPlacementStatus PLACED
   set macro_net [odb::dbNet_create $block ${name}_net]
   $macro_net setSigType CLOCK
-  [$sibling findITerm A] connect [[$chosen findITerm A] getNet]
+  [$sibling findITerm A] connect $chosen_tap
   [$sibling findITerm X] connect $macro_net
   foreach pin {A_CLK A_BIST_CLK} {
     [$macro findITerm $pin] connect $macro_net
   }
-  puts "FLOW-CTS [$macro getName] clocked by $name beside [$chosen getName], [format %.0f [dbu $best]] um from its clock pin"
+  puts "FLOW-CTS [$macro getName] clocked by $name from [$chosen_tap getName], two levels above [$chosen getName], [format %.0f [dbu $best]] um from its clock pin"
 }
 
 set_propagated_clock [all_clocks]
