@@ -35,7 +35,6 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
   -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
-slack_line repaired
 
 # only new and resized cells move in legalization
 set locked {}
@@ -48,6 +47,34 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# endpoints that the hold repair leaves (RSZ-0064) get a delay cell in front of the pin, where setup allows
+set delay_cell sg13g2_dlygate4sd3_1
+set delay_index 0
+for {set round 0} {$round < 3} {incr round} {
+  set short {}
+  foreach corner $::env(CORNERS) {
+    foreach path_end [find_timing_paths -path_delay min -corner $corner -group_path_count 500 -endpoint_path_count 1 \
+                      -slack_max 0.0] {
+      set pin [$path_end pin]
+      if {[get_property $pin slack_max] > 1.0} {
+        dict set short [get_full_name $pin] $pin
+      }
+    }
+  }
+  if {[dict size $short] == 0} {
+    break
+  }
+  dict for {name pin} $short {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -buffer_name hold_eco_[incr delay_index] \
+      -location [list [dbu [$box xMin]] [dbu [$box yMin]]]
+  }
+  detailed_placement
+  puts "FLOW-ECO round $round: delay cells before [dict size $short] hold endpoints"
+}
+slack_line repaired
+
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

@@ -83,6 +83,20 @@ foreach x [list $west_x $east_x] {
   odb::dbBlockage_create [top_block] [um $x] [um $gap_bottom] [um [expr {$x + $bank_width}]] [um [dict get $row_y B0]]
 }
 
+# each channel half keeps a strip in front of each row's pins for its bank ports and an open mouth at the spine;
+# the rest is blocked, so that no unit straddles a macro row and no channel holds more than its banks' ports
+set port_strip 40
+set mouth_depth 150
+set channels [list [list [expr {[dict get $row_y A0] + $bank_height}] [dict get $row_y A1]] \
+  [list [expr {[dict get $row_y B0] + $bank_height}] [dict get $row_y B1]]]
+foreach channel $channels {
+  lassign $channel bottom top
+  set y1 [expr {$bottom + $halo + $port_strip}]
+  set y2 [expr {$top - $halo - $port_strip}]
+  odb::dbBlockage_create [top_block] [um $west_x] [um $y1] [um [expr {$west_x + $bank_width - $mouth_depth}]] [um $y2]
+  odb::dbBlockage_create [top_block] [um [expr {$east_x + $mouth_depth}]] [um $y1] [um [expr {$east_x + $bank_width}]] [um $y2]
+}
+
 # keep-out corner for the process monitor
 set keepout $::env(KEEPOUT_SIDE)
 set keepout_box [list [expr {[$core xMax] - [um $keepout]}] [expr {[$core yMax] - [um $keepout]}] [$core xMax] [$core yMax]]

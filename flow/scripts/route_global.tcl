@@ -43,7 +43,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/route_cong
 estimate_parasitics -global_routing
 slack_line design
 
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_last_gasp
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
   -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 global_route -start_incremental
