@@ -211,6 +211,35 @@ if {!$macro_faults} {
   pass "nine macros in their rows, columns and orientations"
 }
 
+# read registers within 60 um of their macro's data pins
+set far_registers 0
+set read_registers 0
+foreach macro [insts_of_master RM_IHPSG13_*] {
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getMTerm] getName] ne "D"} {
+        continue
+      }
+      set box [[$load getInst] getBBox]
+      set distance [dbu [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2)
+                               + abs(([$box yMin] + [$box yMax]) / 2 - ([$pin yMin] + [$pin yMax]) / 2)}]]
+      incr read_registers
+      if {$distance > 60} {
+        incr far_registers
+      }
+    }
+  }
+}
+if {$read_registers != 528 || $far_registers} {
+  fail "$far_registers of $read_registers read registers lie more than 60 um from their data pins (528 planned)"
+} else {
+  pass "all $read_registers read registers within 60 um of their data pins"
+}
+
 # scan chains, traced from each scan_in pad to its scan_out pad
 set clock_pads {u_pad_clk clk u_pad_tdm_bclk tdm_bclk u_pad_jtag_tck jtag_tck}
 proc clock_domain { net } {

@@ -9,12 +9,15 @@ set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
 
 global_route -allow_congestion -congestion_report_file $::env(REPORTS)/congestion.rpt -verbose
 
-# overflow markers in the channels, the spine and the north band, in um from the core's south-west corner
+# overflow markers by region, in um from the core's south-west corner; the first region that holds a marker
+# counts it, and the columns and the pad ring take what is left
 set regions {
   channel_a   {0 191 2109 393}
   channel_b   {0 796 2109 998}
   spine       {784 0 1324 1189}
   north_band  {0 1189 2109 2110}
+  columns     {0 0 2109 1189}
+  pad_ring    {-357 -356 2466 2467}
 }
 set core_x [dbu [[core_box] xMin]]
 set core_y [dbu [[core_box] yMin]]
@@ -30,15 +33,19 @@ if {[file exists $::env(REPORTS)/congestion.rpt]} {
   close $report
 }
 set summary [open $::env(REPORTS)/congestion_regions.txt w]
-dict for {region box} $regions {
-  lassign $box x1 y1 x2 y2
-  set count 0
-  foreach marker $markers {
-    lassign $marker x y
+set counts {}
+foreach marker $markers {
+  lassign $marker x y
+  dict for {region box} $regions {
+    lassign $box x1 y1 x2 y2
     if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-      incr count
+      dict incr counts $region
+      break
     }
   }
+}
+foreach region [dict keys $regions] {
+  set count [expr {[dict exists $counts $region] ? [dict get $counts $region] : 0}]
   puts $summary [format "%-12s %6d overflow markers" $region $count]
   puts "FLOW-CONGESTION $region $count"
 }
