@@ -102,3 +102,34 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - serious
      - The columns stand at the core's west and east edges, and the 539 um between them is the spine, which holds the lanes and the bank control and carries all north-south wiring. The channels grow to 202 um, the replica moves to the north band beside the spine's mouth, signal pads face the north band or the spine, and a net that would cross a column leaves each channel half through a buffer at its spine end. The outline grows to the 52% core at the same time.
      - global-route overflow in ``make groute`` and the route stage; the floorplan check
+   * - N5
+     - With the spine floorplan the placer pulls the read registers towards the lanes: 58 of 64 registers of banks 0, 1, 4 and 6 and all 16 of the replica lie more than 60 um from their pins (bank 4's median 573 um, one bit 1,325 um behind three repeaters), and bank 4's read path misses by 0.101 ns at global route.
+     - serious
+     - After global placement the flow moves every register whose D pin is on a macro's ``A_DOUT`` net to that pin, just past the halo, and detailed placement legalizes it there. The long wire moves to the hop from the read register to the lane, which has 3.4 to 4.5 ns of slack.
+     - the floorplan check (all 528 read registers within 60 um of their pins); the read-path report after the tree
+   * - N6
+     - The spine has about 375,000 um2 at the placement density of 0.60, and lanes plus bank control need 360,500 um2 before the tree. As placed, lanes, capture and bank control spill into the channels and straddle the macro rows, and 24 of 92 failing endpoints at global route pass a channel buffer (bank control ``port_addr[5]`` misses by 0.691 ns through a 1 mm wire round the replica).
+     - serious
+     - Each channel half is blocked for placement but for a 40 um strip in front of each row's pins, which holds the bank ports, and a 150 um mouth at the spine. What does not fit in the spine goes to the north band beside its mouth.
+     - the unit placement table and the global-route timing of run route_5
+   * - N7
+     - The channel buffers run before the tree and skip clock nets, so 30 clock nets join a channel half to the north band across a column. The capture's gated clock runs 219 um straight but is routed through the spine, its arrival moves from 3.53 to 4.67 ns, and the capture path ``line_q[0]`` to ``diff_far_q[14]`` misses by 0.661 ns.
+     - serious
+     - With the channels blocked (N6) no gated domain has registers deep in a channel, so no clock net needs to cross a column.
+     - the global-route timing of run route_5
+   * - N8
+     - Only 7 pad slots at the 90 um pitch face the 539 um spine, against 13 signal pads on the south edge, so six scan pads sit under a column and their nets run up to 425 um in the gap between the core and the pad ring.
+     - minor
+     - None needed: the gap has about 83 tracks a layer and shift timing has 24 ns of slack. The floorplan document says which pads face the spine.
+     - scan shift simulation; shift timing
+   * - N9
+     - The core ring is joined to supply pads only on the west and east edges. The north and south supply pads feed it only through the I/O ring's supply bus, 400 to 770 um from the nearest strap, which the plan's drop estimate (two-side feed, about 8.3 mV) still allows.
+     - minor
+     - None yet. The sign-off drop analysis is fed at the pads and measures the drop as built.
+     - the sign-off IR check
+   * - N10
+     - The congestion summary counted only the channels, the spine and the north band, so 1,829 of 2,149 markers of the first spine placement (in the pad ring) and 131 over the columns went unreported.
+     - minor
+     - The summary also counts markers over the columns and in the pad ring.
+     - the global-route log
+
