@@ -24,7 +24,7 @@ Coordinates are in um from the core's south-west corner.
      - banks 1, 2, 3 and 5, flush with the east core edge
    * - spine
      - x 784.48 to 1,323.36, y 0 to 1,189.26
-     - the correlator lanes, the bank control and the wiring between the channels and the north band
+     - correlator lanes 0 and 2, the MBIST controller, part of the bearing unit, and the wiring between the channels and the north band
    * - row A0
      - y 0 to 191.34, MX (pins north)
      - bank 0 west, bank 1 east
@@ -48,19 +48,21 @@ Coordinates are in um from the core's south-west corner.
      - the replica macro, beside the spine's mouth
    * - north band
      - y 1,189.26 to 2,109.24
-     - TDM receivers and capture at the west pads, detector, bearing unit, beamformer, equalizer, host interface and FIFO under the SPI pads
+     - correlator lane 1 and what else does not fit in the spine, beside its mouth; TDM receivers and capture at the west pads; bank control, detector, bearing unit, beamformer, equalizer, host interface and FIFO
    * - keep-out
      - x 1,758.16 to 2,108.16, y 1,759.24 to 2,109.24
      - nothing: no cell, signal wire or strap
 
 The macros block Metal1 to Metal4 and Metal5 runs east to west, so a wire can cross a macro row only on Metal5 and only east to west. North-south wiring between the channels and the north band therefore runs in the spine, which is the only gap between the columns. The 20 um between rows A1 and B0, where no pins face, is a hard placement blockage in each column. Every macro has a 10 um halo.
 
+Each channel half is blocked for placement but for a 40 um strip in front of each row's pins and a 150 um mouth at the spine. The strips hold the bank ports, whose 64 read registers a bank sit at the data pins: after global placement the flow moves every register whose D pin is on a macro's ``A_DOUT`` net to that pin, and detailed placement legalizes it there. So no unit but the bank ports lies deep in a channel, and no unit straddles a macro row.
+
 The global router takes the shortest way round a column, through the gap between the core and the pad ring, where no track can be built. The flow therefore splits every net whose straight wire would cross a column (``flow/scripts/channel_buffers.tcl``): a buffer at the spine end of each channel half drives the pins inside the half, and a buffer there takes a driver inside the half out to the rest of the net. Cells within 150 um of the spine count as being in it.
 
 Pads
 ----
 
-The requirements fix each pad's edge. Along the west and south edges, the signal pads face the north band and the spine, since a wire from a pad beside a column would have to go round it. Supply pads sit beside the columns, where they feed the core ring directly.
+The requirements fix each pad's edge. The signal pads of the west and east edges face the north band, since a wire from a pad beside a column would have to go round it, and supply pads sit beside the columns. On the south edge only seven pads at the 90 um pitch face the 539 um spine. These are the JTAG and test-control pads, and the scan pads beside them reach the core through the gap between the core and the pad ring.
 
 .. list-table::
    :header-rows: 1
