@@ -89,14 +89,15 @@ $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_antenna.odb $(call content,$(SCRIPTS)/eco
 $(RESULTS)/6_final.odb: $(RESULTS)/5_4_eco.odb $(call content,$(SCRIPTS)/finish.tcl $(COMMON))
 	$(call run_stage,$<,finish)
 
-# GDS from the final DEF and the kit's cell, pad and macro layouts, with seal ring, then the kit's metal fill
+# GDS from the final DEF and the kit's cell, pad and macro layouts, with seal ring, Activ, GatPoly and Metal1 fill
+# tiles, and the kit's metal fill
 KIT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT = klayout -n sg13g2 -zz
 GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 DIE_WIDTH = $(word 3,$(DIE_AREA))
 DIE_HEIGHT = $(word 4,$(DIE_AREA))
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(call content,$(SCRIPTS)/gds.py)
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(call content,$(SCRIPTS)/gds.py $(SCRIPTS)/fill.py)
 	@echo "stage gds: 6_final.def -> 6_final.gds"
 	@$(KIT_ENV) /usr/bin/time -f "FLOW-TIME gds %e s %M kB" $(KIT_KLAYOUT) -r $(SCRIPTS)/gds.py \
 	  -rd def_file=$(RESULTS)/6_final.def -rd top=$(DESIGN_NAME) -rd tech_file=$(KLAYOUT_TECH_FILE) \
@@ -104,10 +105,15 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(call content,$(SCRIPTS)/gds.py)
 	  -rd die_width=$(DIE_WIDTH) -rd die_height=$(DIE_HEIGHT) -rd out_file=$(RESULTS)/6_1_sealed.gds \
 	  > $(LOGS)/gds.log 2>&1 || { tail -25 $(LOGS)/gds.log; exit 1; }
 	@grep -E "^gds:|FLOW-TIME" $(LOGS)/gds.log
-	@echo "stage fill: 6_1_sealed.gds -> 6_final.gds"
+	@echo "stage fill_tiles: 6_1_sealed.gds -> 6_2_tiles.gds"
+	@/usr/bin/time -f "FLOW-TIME fill_tiles %e s %M kB" klayout -zz -r $(SCRIPTS)/fill.py \
+	  -rd in_file=$(RESULTS)/6_1_sealed.gds -rd out_file=$(RESULTS)/6_2_tiles.gds -rd top=$(DESIGN_NAME) \
+	  > $(LOGS)/fill_tiles.log 2>&1 || { tail -25 $(LOGS)/fill_tiles.log; exit 1; }
+	@grep -E "^fill:|FLOW-TIME" $(LOGS)/fill_tiles.log
+	@echo "stage fill: 6_2_tiles.gds -> 6_final.gds"
 	@$(KIT_ENV) /usr/bin/time -f "FLOW-TIME fill %e s %M kB" $(KIT_KLAYOUT) \
 	  -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py \
-	  -rd output_file=$@ -rd no_activ $(RESULTS)/6_1_sealed.gds > $(LOGS)/fill.log 2>&1 \
+	  -rd output_file=$@ -rd no_activ $(RESULTS)/6_2_tiles.gds > $(LOGS)/fill.log 2>&1 \
 	  || { rm -f $@; tail -25 $(LOGS)/fill.log; exit 1; }
 	@grep -E "FLOW-TIME" $(LOGS)/fill.log
 	@test -s $@
