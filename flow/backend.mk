@@ -83,10 +83,17 @@ $(RESULTS)/5_3_antenna.odb: $(RESULTS)/5_2_route.odb $(call content,$(SCRIPTS)/a
 	$(call run_stage,$<,antenna)
 
 # setup and hold repaired on the extracted wires, touched nets routed again
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_antenna.odb $(call content,$(SCRIPTS)/eco.tcl $(COMMON))
+$(RESULTS)/5_3_antenna.spef: $(RESULTS)/5_3_antenna.odb $(call content,$(SCRIPTS)/extract.tcl)
+	$(call run_stage,$<,extract)
+
+$(RESULTS)/5_4_eco.odb: export ECO_SPEF = $(RESULTS)/5_3_antenna.spef
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_antenna.odb $(RESULTS)/5_3_antenna.spef $(call content,$(SCRIPTS)/eco.tcl $(COMMON))
 	$(call run_stage,$<,eco)
 
-$(RESULTS)/6_final.odb: $(RESULTS)/5_4_eco.odb $(call content,$(SCRIPTS)/finish.tcl $(COMMON))
+$(RESULTS)/5_5_antenna.odb: $(RESULTS)/5_4_eco.odb $(call content,$(SCRIPTS)/antenna_after_eco.tcl $(SCRIPTS)/antenna.tcl $(COMMON))
+	$(call run_stage,$<,antenna_after_eco)
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_5_antenna.odb $(call content,$(SCRIPTS)/finish.tcl $(COMMON))
 	$(call run_stage,$<,finish)
 
 # GDS from the final DEF and the kit's cell, pad and macro layouts, with seal ring, Activ, GatPoly and Metal1 fill

@@ -7,15 +7,9 @@ set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
 
-# parasitics extracted from the routed wires, one set of rules for both corners
-set spef [file rootname $::env(STAGE_OUT)]_before.spef
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
-}
-slack_line routed
+# Parasitics come from a session of their own (extract.tcl), since extraction in this session leaves the
+# router's patches as non-orthogonal wires that detailed_route then refuses (DRT-1010).
+set spef $::env(ECO_SPEF)
 
 # cells and connections before the repair
 set block [top_block]
@@ -30,9 +24,15 @@ foreach net [$block getNets] {
   }]]
 }
 
-# repair on the extracted parasitics; new and changed nets get global-route estimates
+# repair on the extracted parasitics, new and changed nets on placement estimates. The resizer cannot rebuild
+# buffer trees from a routed design's global routes (RSZ-0074), so setup is repaired by sizing and pin swaps.
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+slack_line routed
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp -sequence "sizeup,swap"
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations \
   -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 
@@ -110,7 +110,7 @@ foreach net $touched {
   }
 }
 puts "FLOW-ECO [llength $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS)/eco_congestion.rpt
 
 detailed_route \
   -output_drc $::env(REPORTS)/eco_drc.rpt \
@@ -118,15 +118,10 @@ detailed_route \
   -save_guide_updates \
   -verbose 1
 puts "FLOW-ROUTE [detailed_route_num_drvs] violations after the repair"
+
+# diodes for what the rerouted wires break come in a stage of their own, since a second detailed_route in this
+# session refuses the incremental global route's guides (DRT-0352)
 set antennas [check_antennas -report_file $::env(REPORTS)/eco_antenna.rpt]
 puts "FLOW-ANTENNA after the repair $antennas nets"
-
-# slack on the wires as built
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef [file rootname $::env(STAGE_OUT)]_after.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner [file rootname $::env(STAGE_OUT)]_after.spef
-}
-slack_line eco
 
 save_stage
