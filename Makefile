@@ -23,8 +23,24 @@ early: place
 cases:
 	$(PYTHON) model/make_cases.py
 
-# the whole level from a clean checkout to GDS, then sign-off and the own checks
+# The whole level from a clean checkout to GDS, then sign-off and the own checks. The base layout is judged
+# first, and the ECO variant repairs it on that run's parasitics; the ECO variant is the one signed off.
+BASE_FINAL = build/flow/results/ihp-sg13g2/queich_usbl/base/6_final.gds
+SIGNOFF_BASE_REPORT = build/signoff/base/report.json
+
 signoff: signoff-run own-checks
 
-signoff-run: final
+$(SIGNOFF_BASE_REPORT): $(BASE_FINAL)
+	-signoff run $(SIGNOFF_CONFIG) -D variant=base -j $(SIGNOFF_CORES) --out build/signoff/base
+	test -s build/signoff/base/parasitics/slow_1p08V_125C.spef
+	test -s $@
+
+.PHONY: signoff-base eco-final
+signoff-base: final
+	$(MAKE) $(SIGNOFF_BASE_REPORT)
+
+eco-final: signoff-base
+	$(MAKE) -f flow/backend.mk BACKEND_STAGES=1 final FLOW_VARIANT=eco
+
+signoff-run: eco-final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

@@ -82,13 +82,27 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(call content,$(SCRIPTS)/route
 $(RESULTS)/5_3_antenna.odb: $(RESULTS)/5_2_route.odb $(call content,$(SCRIPTS)/antenna.tcl $(COMMON))
 	$(call run_stage,$<,antenna)
 
-# setup and hold repaired on the extracted wires, touched nets routed again
+# Setup and hold repaired on the extracted wires, touched nets routed again. The variant eco starts instead from
+# the base variant's final database and the sign-off run's parasitics of it (make signoff runs both).
+ifeq ($(FLOW_VARIANT),eco)
+BASE_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+SIGNOFF_PARASITICS := $(FLOW_ROOT)/build/signoff/base/parasitics
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.1
+
+$(RESULTS)/5_4_eco.odb: export SIGNOFF_PARASITICS := $(SIGNOFF_PARASITICS)
+$(RESULTS)/5_4_eco.odb: $(BASE_RESULTS)/6_final.odb $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
+                        $(call content,$(SCRIPTS)/eco_signoff.tcl $(COMMON))
+	$(call run_stage,$<,eco_signoff)
+else
 $(RESULTS)/5_3_antenna.spef: $(RESULTS)/5_3_antenna.odb $(call content,$(SCRIPTS)/extract.tcl)
 	$(call run_stage,$<,extract)
 
 $(RESULTS)/5_4_eco.odb: export ECO_SPEF = $(RESULTS)/5_3_antenna.spef
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_3_antenna.odb $(RESULTS)/5_3_antenna.spef $(call content,$(SCRIPTS)/eco.tcl $(COMMON))
 	$(call run_stage,$<,eco)
+
+endif
 
 $(RESULTS)/5_5_antenna.odb: $(RESULTS)/5_4_eco.odb $(call content,$(SCRIPTS)/antenna_after_eco.tcl $(SCRIPTS)/antenna.tcl $(COMMON))
 	$(call run_stage,$<,antenna_after_eco)

@@ -16,7 +16,8 @@ import cell_models  # noqa: E402
 import netlist  # noqa: E402
 
 ROOT = os.path.dirname(HERE)
-RESULTS = os.path.join(ROOT, "build/flow/results/ihp-sg13g2/queich_usbl/base")
+# the signed-off layout is the ECO variant of the flow; CHECK_VARIANT names another
+RESULTS = os.path.join(ROOT, "build/flow/results/ihp-sg13g2/queich_usbl", os.environ.get("CHECK_VARIANT", "eco"))
 CHAINS = 6
 
 # chains exist from the stitching stage after global placement onwards

@@ -1,5 +1,10 @@
 set ::project_root [file dirname [file dirname [file normalize [info script]]]]
-set ::flow_results [file join $::project_root build/flow/results/ihp-sg13g2/queich_usbl/base]
+# the signed-off layout is the ECO variant of the flow; CHECK_VARIANT names another
+set ::check_variant eco
+if {[info exists ::env(CHECK_VARIANT)]} {
+  set ::check_variant $::env(CHECK_VARIANT)
+}
+set ::flow_results [file join $::project_root build/flow/results/ihp-sg13g2/queich_usbl $::check_variant]
 
 # stage order: 3_1_gpl < 3_place < 4_cts < 6_final
 proc stage_key { name } {
