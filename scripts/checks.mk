@@ -3,11 +3,12 @@ CHECKS_OUT = build/checks
 CHECK_OPENROAD = timeout 600 openroad -exit -no_init -threads 2
 
 .PHONY: own-checks own-checks-fails scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails \
-        hold-share hold-share-fails accumulator-loop accumulator-loop-synth accumulator-loop-fails
+        hold-share hold-share-fails accumulator-loop accumulator-loop-synth accumulator-loop-fails \
+        wire-layers wire-layers-fails
 
-own-checks: scan-shift reset-xcheck hold-share accumulator-loop
+own-checks: scan-shift reset-xcheck hold-share accumulator-loop wire-layers
 
-own-checks-fails: scan-shift-fails reset-xcheck-fails hold-share-fails accumulator-loop-fails
+own-checks-fails: scan-shift-fails reset-xcheck-fails hold-share-fails accumulator-loop-fails wire-layers-fails
 
 # a fails target passes only when its check fails on a broken copy of the current input
 define expect_failure
@@ -87,3 +88,18 @@ accumulator-loop-fails:
 	  > $(CHECKS_OUT)/accumulator_loop_bad/multicycle.sdc
 	$(call expect_failure,ACC_SDC=$(CHECKS_OUT)/accumulator_loop_bad/multicycle.sdc $(CHECK_OPENROAD) \
 	  scripts/accumulator_loop.tcl,$(CHECKS_OUT)/accumulator_loop_bad/check.log)
+
+# signal wires on Metal1 to Metal5 only, read from the final DEF
+wire-layers:
+	$(PYTHON) scripts/wire_layers.py
+
+# one signal wire segment moved to TopMetal1
+WIRE_DEF = build/flow/results/ihp-sg13g2/queich_usbl/$(or $(CHECK_VARIANT),eco)/6_final.def
+wire-layers-fails:
+	mkdir -p $(CHECKS_OUT)/wire_layers_bad
+	awk '/^NETS /{nets=1} nets && !done && sub(/ NEW Metal3 / , " NEW TopMetal1 "){done=1} {print}' $(WIRE_DEF) \
+	  > $(CHECKS_OUT)/wire_layers_bad/bad.def
+	! cmp -s $(WIRE_DEF) $(CHECKS_OUT)/wire_layers_bad/bad.def
+	$(call expect_failure,$(PYTHON) scripts/wire_layers.py --def $(CHECKS_OUT)/wire_layers_bad/bad.def,\
+	  $(CHECKS_OUT)/wire_layers_bad/check.log)
+
