@@ -23,24 +23,28 @@ early: place
 cases:
 	$(PYTHON) model/make_cases.py
 
-# The whole level from a clean checkout to GDS, then sign-off and the own checks. The base layout is judged
-# first, and the ECO variant repairs it on that run's parasitics; the ECO variant is the one signed off.
-BASE_FINAL = build/flow/results/ihp-sg13g2/queich_usbl/base/6_final.gds
-SIGNOFF_BASE_REPORT = build/signoff/base/report.json
+# The whole level from a clean checkout to GDS, then sign-off and the own checks. Each layout is judged by the
+# sign-off command, and the next ECO round repairs it on that run's own parasitics: base, then eco, then eco2,
+# which is the layout signed off.
+SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+FINAL_OF = build/flow/results/ihp-sg13g2/queich_usbl/$(1)/6_final.gds
 
 signoff: signoff-run own-checks
 
-$(SIGNOFF_BASE_REPORT): $(BASE_FINAL)
-	-signoff run $(SIGNOFF_CONFIG) -D variant=base -j $(SIGNOFF_CORES) --out build/signoff/base
-	test -s build/signoff/base/parasitics/slow_1p08V_125C.spef
+# a judged round may fail; the next round needs only its parasitics
+build/signoff/%/report.json: build/flow/results/ihp-sg13g2/queich_usbl/%/6_final.gds
+	-$(SIGNOFF_RUN) -D variant=$* --out build/signoff/$*
+	test -s build/signoff/$*/parasitics/slow_1p08V_125C.spef
 	test -s $@
 
-.PHONY: signoff-base eco-final
-signoff-base: final
-	$(MAKE) $(SIGNOFF_BASE_REPORT)
-
-eco-final: signoff-base
+.PHONY: eco-final eco2-final
+eco-final: final
+	$(MAKE) build/signoff/base/report.json
 	$(MAKE) -f flow/backend.mk BACKEND_STAGES=1 final FLOW_VARIANT=eco
 
-signoff-run: eco-final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+eco2-final: eco-final
+	$(MAKE) build/signoff/eco/report.json
+	$(MAKE) -f flow/backend.mk BACKEND_STAGES=1 final FLOW_VARIANT=eco2
+
+signoff-run: eco2-final
+	$(SIGNOFF_RUN)

@@ -83,10 +83,13 @@ $(RESULTS)/5_3_antenna.odb: $(RESULTS)/5_2_route.odb $(call content,$(SCRIPTS)/a
 	$(call run_stage,$<,antenna)
 
 # Setup and hold repaired on the extracted wires, touched nets routed again. The variant eco starts instead from
-# the base variant's final database and the sign-off run's parasitics of it (make signoff runs both).
-ifeq ($(FLOW_VARIANT),eco)
-BASE_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
-SIGNOFF_PARASITICS := $(FLOW_ROOT)/build/signoff/base/parasitics
+# the base variant's final database and the sign-off run's parasitics of it (make signoff runs them all).
+# A second round, the variant eco2, starts from eco and its own sign-off run.
+ifneq ($(filter eco eco2,$(FLOW_VARIANT)),)
+ECO_FROM := $(if $(filter eco,$(FLOW_VARIANT)),base,eco)
+export ECO_ROUND := $(if $(filter eco,$(FLOW_VARIANT)),1,2)
+BASE_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ECO_FROM)
+SIGNOFF_PARASITICS := $(FLOW_ROOT)/build/signoff/$(ECO_FROM)/parasitics
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.1
 

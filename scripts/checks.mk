@@ -94,7 +94,7 @@ wire-layers:
 	$(PYTHON) scripts/wire_layers.py
 
 # one signal wire segment moved to TopMetal1
-WIRE_DEF = build/flow/results/ihp-sg13g2/queich_usbl/$(or $(CHECK_VARIANT),eco)/6_final.def
+WIRE_DEF = build/flow/results/ihp-sg13g2/queich_usbl/$(or $(CHECK_VARIANT),eco2)/6_final.def
 wire-layers-fails:
 	mkdir -p $(CHECKS_OUT)/wire_layers_bad
 	awk '/^NETS /{nets=1} nets && !done && sub(/ NEW Metal3 / , " NEW TopMetal1 "){done=1} {print}' $(WIRE_DEF) \

@@ -16,8 +16,8 @@ import cell_models  # noqa: E402
 import netlist  # noqa: E402
 
 ROOT = os.path.dirname(HERE)
-# the signed-off layout is the ECO variant of the flow; CHECK_VARIANT names another
-RESULTS = os.path.join(ROOT, "build/flow/results/ihp-sg13g2/queich_usbl", os.environ.get("CHECK_VARIANT", "eco"))
+# the signed-off layout is the last ECO round of the flow; CHECK_VARIANT names another
+RESULTS = os.path.join(ROOT, "build/flow/results/ihp-sg13g2/queich_usbl", os.environ.get("CHECK_VARIANT", "eco2"))
 CHAINS = 6
 
 # chains exist from the stitching stage after global placement onwards

@@ -22,6 +22,20 @@ foreach net [$block getNets] {
   }]]
 }
 
+# Delay chains of an earlier round stay as they are. The flow's constraints leave test_mode free, so the
+# resizer would take the chain behind the reset pad, which only reaches the registers through the test-mode
+# reset bypass, for a setup miss in clk and remove it; sign-off's modes time that path at 50 ns.
+set chains {}
+foreach inst [$block getInsts] {
+  if {[string match test_hold_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend chains [$inst getName]/X
+  }
+}
+if {[llength $chains]} {
+  set_false_path -setup -through [get_pins $chains]
+}
+
 # slew, capacitance, setup and hold with margins over the sign-off figures
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
@@ -42,15 +56,14 @@ foreach inst [$block getInsts] {
 detailed_placement
 
 # In shift and capture every input may change at the clock pad's edge, while the clocks reach their registers
-# about 2.5 ns (slow) and 1.1 ns (fast) later. Delay cells after these pads, and before the BIST start
-# synchronizer, hold them; the chains were sized from the sign-off hold figures at both corners (2.70 and
-# 1.18 ns for the SPI, ping and reset pins, 0.70 and 0.32 ns for the TDM pins, 2.01 and 0.90 ns into the
-# synchronizer), with a delay cell giving 0.65 ns at slow and about 0.3 ns at fast.
+# about 2.5 ns (slow) and 1.1 ns (fast) later, and the TDM receivers' clock reaches them 1.5 ns before clk
+# reaches the capture unit. Delay cells hold these paths. The chains were sized from the sign-off hold figures
+# at both corners, with a delay cell giving 0.65 ns at slow and about 0.28 ns at fast. Round 1 (from the base
+# layout) takes the pads, 2.70 and 1.18 ns for the SPI, ping and reset pins and 0.70 and 0.32 ns for the TDM
+# pins, and the BIST start synchronizer, 2.01 and 0.90 ns. Round 2 takes the TDM crossings into clk, 1.61 and
+# 0.74 ns into the toggle synchronizers, 1.20 and 0.58 ns into the slot registers, 1.02 and 0.46 ns into the
+# sample registers.
 set delay_cell sg13g2_dlygate4sd3_1
-set input_chains {
-  u_pad_spi_cs_n 5 u_pad_spi_sclk 5 u_pad_spi_mosi 5 u_pad_ping_sync 5 u_pad_rst_n 5
-  u_pad_tdm_data_0 2 u_pad_tdm_data_1 2 u_pad_tdm_data_2 2 u_pad_tdm_data_3 2 u_pad_tdm_fsync 2
-}
 set core [core_box]
 set chain_index 0
 proc inside_core { x y } {
@@ -60,23 +73,47 @@ proc inside_core { x y } {
   set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
   return [list [dbu $x] [dbu $y]]
 }
-foreach {pad count} $input_chains {
-  set net [pad_net $pad p2c]
-  set pin [[[$block findInst $pad] findITerm p2c] getBBox]
-  set place [inside_core [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
-  for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell $delay_cell -net [get_nets [$net getName]] -location $place \
-      -buffer_name test_hold_[incr chain_index]
+proc chain_before { pattern count } {
+  global delay_cell chain_index
+  set pins [get_pins -hierarchical $pattern]
+  if {[llength $pins] == 0} {
+    stage_fail "no pin matches $pattern"
+  }
+  foreach pin $pins {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list [dbu [$box xMin]] [dbu [$box yMin]]] \
+        -buffer_name test_hold_$::env(ECO_ROUND)_[incr chain_index]
+    }
   }
 }
-set sync_d [$block findInst {u_core/u_mbist/u_sync_start.stage1_q$_DFF_PN0_}]
-if {$sync_d eq "NULL"} {
-  stage_fail "no first stage of the BIST start synchronizer"
-}
-set box [$sync_d getBBox]
-for {set i 0} {$i < 4} {incr i} {
-  insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$sync_d getName]/D] \
-    -location [list [dbu [$box xMin]] [dbu [$box yMin]]] -buffer_name test_hold_[incr chain_index]
+if {$::env(ECO_ROUND) == 1} {
+  set input_chains {
+    u_pad_spi_cs_n 5 u_pad_spi_sclk 5 u_pad_spi_mosi 5 u_pad_ping_sync 5 u_pad_rst_n 5
+    u_pad_tdm_data_0 2 u_pad_tdm_data_1 2 u_pad_tdm_data_2 2 u_pad_tdm_data_3 2 u_pad_tdm_fsync 2
+  }
+  foreach {pad count} $input_chains {
+    set net [pad_net $pad p2c]
+    set pin [[[$block findInst $pad] findITerm p2c] getBBox]
+    set place [inside_core [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    for {set i 0} {$i < $count} {incr i} {
+      insert_buffer -buffer_cell $delay_cell -net [get_nets [$net getName]] -location $place \
+        -buffer_name test_hold_[incr chain_index]
+    }
+  }
+  set sync_d [$block findInst {u_core/u_mbist/u_sync_start.stage1_q$_DFF_PN0_}]
+  if {$sync_d eq "NULL"} {
+    stage_fail "no first stage of the BIST start synchronizer"
+  }
+  set box [$sync_d getBBox]
+  for {set i 0} {$i < 4} {incr i} {
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$sync_d getName]/D] \
+      -location [list [dbu [$box xMin]] [dbu [$box yMin]]] -buffer_name test_hold_[incr chain_index]
+  }
+} else {
+  chain_before {u_core/u_capture/g_sync*.u_sync.stage1_q$_DFF_PN0_/D} 4
+  chain_before {u_core/u_capture/group_slot_q*$_DFFE_PN0P_/D} 3
+  chain_before {u_core/u_capture/g_line*.sample_q*$_DFF_PN0_/D} 3
 }
 puts "FLOW-ECO $chain_index delay cells for test-mode input hold"
 slack_line chains
