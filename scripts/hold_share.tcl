@@ -2,8 +2,8 @@ source [file join [file dirname [info script]] stage_database.tcl]
 set limit_pct 8.0
 
 # OpenROAD's resizer names every hold buffer it inserts hold<N>; the ECO stages name theirs hold_eco_<N> and,
-# behind the pads, test_hold_<N>
-set hold_pattern {(^|/)(hold|hold_eco_|test_hold_)[0-9]+$}
+# behind the pads and before the TDM crossings, test_hold_<N> and test_hold_<round>_<N>
+set hold_pattern {(^|/)(hold|hold_eco_|test_hold_|test_hold_[0-9]+_)[0-9]+$}
 if {[info exists ::env(HOLD_PATTERN)]} {
   set hold_pattern $::env(HOLD_PATTERN)
 }
