@@ -81,7 +81,27 @@ Sign-off results by round (slow corner unless named):
 
 The remaining slew and capacitance misses lie on nets that the ECO's reroute lengthened after its repair, which read the wires before it (``eco2``: ``u_core/u_corr_ctrl/_0706_/Y`` 2.815 ns against 2.507, ``u_core/u_mbist/bist_addr[8]`` 318 fF against 300). A repair with margins for the reroute is the next round. The two tri-state pads' and the pad ring's items are listed as the command's in ``signoff/pending``.
 
+Whole run on ``eco2``
+---------------------
+
+The sign-off run on ``eco2`` (``signoff run signoff/queich_usbl.toml --record``, 4,700 s at ``-j 10``) ends in SIGNOFF FAIL with 25 checks passed. ``slack`` passes all 84 items (setup +0.040 ns, hold +0.004 ns worst), and ``lvs``, ``ir`` (0.44% on VDD, 0.35% on VSS), ``power`` (47.7 mW), ``gatesim`` (14 of 14), ``rtl``, ``equiv``, ``crossings``, ``antenna``, ``grid``, ``macros`` and ``goals`` pass. These failed:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 6 items passed, 4694 s
+         fail rule/M2Fil.h: 11 of '5.18. M2Fil.h: Min. Metal2 and Metal2:filler coverage ratio for any 800.0 x 800.0 um2 chip area [%]: 25.00'
+         fail rule/M3Fil.h: 10 of ...
+         fail rule/M4Fil.h: 4 of ...
+   FAIL  mutants      1 of 2 items passed, 3144 s
+         fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+   FAIL  routing      5 of 6 items passed (top_layer: the 33 signal pads' TopMetal2 bond openings)
+   FAIL  electrical   21 of 37 items passed (slew on 4 nets, capacitance on 5 nets and the two tri-state pads)
+
+The density windows lie over the north band and the spine's mouth, where the kit's metal fill, drawn after the own tiles, leaves too little between the routed wires. Mutant 22 (the equalizer MAC's cancel held low) survived because its equivalence proof did not end within the command's minute while the DRC decks ran beside it. On an idle machine the same draw proves it equivalent and catches 26 of 30 (``make function`` in a clean checkout, and ``build/mutants_helper``).
+
+The own checks pass on ``eco2``: the scan shift through all six chains, the four-state reset check, hold buffers at 1.71% of cell area (1,066 cells), the accumulator loops at +1.108 ns worst, and no routed shape above Metal5 in 953,050 wire segments. Each macro's clock, timed nominally at the slow corner with the parasitics of ``eco``, leads its read registers by 0.015 to 0.172 ns.
+
 Not run
 -------
 
-The base and ``eco`` sign-off runs were stopped before ``drc``, ``gatesim``, ``rtl``, ``mutants`` and the project checks, once the next round was built. ``eco2``'s run is the whole one.
+The base and ``eco`` sign-off runs were stopped before ``drc``, ``gatesim``, ``rtl``, ``mutants`` and the project checks, once the next round was built. The floorplan check stops on the routed database (a changed database call in its keep-out part) and was run on the placed one only.
