@@ -52,7 +52,7 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # a stage reads $(1), runs scripts/$(2).tcl and writes its target, and fails on an SDC object that matches nothing
 define run_stage
-	@mkdir -p $(LOGS) $(REPORTS)
+	@mkdir -p $(LOGS) $(REPORTS) $(RESULTS)
 	@echo "stage $(2): $(notdir $(1)) -> $(notdir $@)"
 	@cd $(FLOW_ROOT) && STAGE_IN=$(1) STAGE_OUT=$@ /usr/bin/time -f "FLOW-TIME $(2) %e s %M kB" \
 	  openroad -exit -no_init -threads $(NUM_CORES) \
@@ -97,6 +97,19 @@ $(RESULTS)/5_4_eco.odb: export SIGNOFF_PARASITICS := $(SIGNOFF_PARASITICS)
 $(RESULTS)/5_4_eco.odb: $(BASE_RESULTS)/6_final.odb $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
                         $(call content,$(SCRIPTS)/eco_signoff.tcl $(COMMON))
 	$(call run_stage,$<,eco_signoff)
+else ifeq ($(FLOW_VARIANT),eco3)
+# The last round, eco3, starts from eco2 and its sign-off run, and repairs slew and capacitance with margins.
+BASE_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco2
+SIGNOFF_PARASITICS := $(FLOW_ROOT)/build/signoff/eco2/parasitics
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.1
+export ECO_SLEW_MARGIN = 25
+export ECO_CAP_MARGIN = 25
+
+$(RESULTS)/5_4_eco.odb: export SIGNOFF_PARASITICS := $(SIGNOFF_PARASITICS)
+$(RESULTS)/5_4_eco.odb: $(BASE_RESULTS)/6_final.odb $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
+                        $(call content,$(SCRIPTS)/eco_electrical.tcl $(COMMON))
+	$(call run_stage,$<,eco_electrical)
 else
 $(RESULTS)/5_3_antenna.spef: $(RESULTS)/5_3_antenna.odb $(call content,$(SCRIPTS)/extract.tcl)
 	$(call run_stage,$<,extract)
@@ -114,14 +127,14 @@ $(RESULTS)/6_final.odb: $(RESULTS)/5_5_antenna.odb $(call content,$(SCRIPTS)/fin
 	$(call run_stage,$<,finish)
 
 # GDS from the final DEF and the kit's cell, pad and macro layouts, with seal ring, Activ, GatPoly and Metal1 fill
-# tiles, and the kit's metal fill
+# tiles, the kit's metal fill, and Metal2 to Metal5 fill bars between the wires
 KIT_ENV = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KIT_KLAYOUT = klayout -n sg13g2 -zz
 GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 DIE_WIDTH = $(word 3,$(DIE_AREA))
 DIE_HEIGHT = $(word 4,$(DIE_AREA))
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(call content,$(SCRIPTS)/gds.py $(SCRIPTS)/fill.py)
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(call content,$(SCRIPTS)/gds.py $(SCRIPTS)/fill.py $(SCRIPTS)/fill_metal.py)
 	@echo "stage gds: 6_final.def -> 6_final.gds"
 	@$(KIT_ENV) /usr/bin/time -f "FLOW-TIME gds %e s %M kB" $(KIT_KLAYOUT) -r $(SCRIPTS)/gds.py \
 	  -rd def_file=$(RESULTS)/6_final.def -rd top=$(DESIGN_NAME) -rd tech_file=$(KLAYOUT_TECH_FILE) \
@@ -134,13 +147,25 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(call content,$(SCRIPTS)/gds.py 
 	  -rd in_file=$(RESULTS)/6_1_sealed.gds -rd out_file=$(RESULTS)/6_2_tiles.gds -rd top=$(DESIGN_NAME) \
 	  > $(LOGS)/fill_tiles.log 2>&1 || { tail -25 $(LOGS)/fill_tiles.log; exit 1; }
 	@grep -E "^fill:|FLOW-TIME" $(LOGS)/fill_tiles.log
-	@echo "stage fill: 6_2_tiles.gds -> 6_final.gds"
+	@echo "stage fill: 6_2_tiles.gds -> 6_3_filled.gds"
 	@$(KIT_ENV) /usr/bin/time -f "FLOW-TIME fill %e s %M kB" $(KIT_KLAYOUT) \
 	  -r $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py \
-	  -rd output_file=$@ -rd no_activ $(RESULTS)/6_2_tiles.gds > $(LOGS)/fill.log 2>&1 \
-	  || { rm -f $@; tail -25 $(LOGS)/fill.log; exit 1; }
+	  -rd output_file=$(RESULTS)/6_3_filled.gds -rd no_activ $(RESULTS)/6_2_tiles.gds > $(LOGS)/fill.log 2>&1 \
+	  || { rm -f $(RESULTS)/6_3_filled.gds; tail -25 $(LOGS)/fill.log; exit 1; }
 	@grep -E "FLOW-TIME" $(LOGS)/fill.log
+	@test -s $(RESULTS)/6_3_filled.gds
+	@echo "stage fill_metal: 6_3_filled.gds -> 6_final.gds"
+	@/usr/bin/time -f "FLOW-TIME fill_metal %e s %M kB" klayout -zz -r $(SCRIPTS)/fill_metal.py \
+	  -rd in_file=$(RESULTS)/6_3_filled.gds -rd out_file=$@ -rd top=$(DESIGN_NAME) \
+	  > $(LOGS)/fill_metal.log 2>&1 || { rm -f $@; tail -25 $(LOGS)/fill_metal.log; exit 1; }
+	@grep -E "^fill_metal:|FLOW-TIME" $(LOGS)/fill_metal.log
 	@test -s $@
+
+# the floorplan check (scripts/check_floorplan.tcl) on the final database: keep-out, pads, macros, read registers,
+# chains and routing layers after every ECO round
+.PHONY: check-floorplan-final
+check-floorplan-final: $(RESULTS)/6_final.odb
+	cd $(FLOW_ROOT) && STAGE_IN=$< openroad -exit -no_init $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
 # routed timing at the slow and fast corners in every mode, from parasitics extracted once
 MODES = func bist shift capture

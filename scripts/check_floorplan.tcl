@@ -67,11 +67,20 @@ foreach net [$block getNets] {
       }
     }
   }
+  # each routed segment and via of the net (the wire's own bounding box is not readable from Tcl)
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set box [$wire getBBox]
-    if {$box ne "NULL" && [in_keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-      incr intruders
+    set shapes [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $shapes begin $wire
+    while {[$shapes getNextPath $path]} {
+      while {[$shapes getNextShape $path_shape]} {
+        set box [$path_shape cget -shape]
+        if {[in_keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+          incr intruders
+        }
+      }
     }
   }
 }

@@ -4,11 +4,12 @@ CHECK_OPENROAD = timeout 600 openroad -exit -no_init -threads 2
 
 .PHONY: own-checks own-checks-fails scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails \
         hold-share hold-share-fails accumulator-loop accumulator-loop-synth accumulator-loop-fails \
-        wire-layers wire-layers-fails
+        wire-layers wire-layers-fails floorplan-final floorplan-final-fails
 
-own-checks: scan-shift reset-xcheck hold-share accumulator-loop wire-layers
+own-checks: scan-shift reset-xcheck hold-share accumulator-loop wire-layers floorplan-final
 
-own-checks-fails: scan-shift-fails reset-xcheck-fails hold-share-fails accumulator-loop-fails wire-layers-fails
+own-checks-fails: scan-shift-fails reset-xcheck-fails hold-share-fails accumulator-loop-fails wire-layers-fails \
+                  floorplan-final-fails
 
 # a fails target passes only when its check fails on a broken copy of the current input
 define expect_failure
@@ -94,7 +95,7 @@ wire-layers:
 	$(PYTHON) scripts/wire_layers.py
 
 # one signal wire segment moved to TopMetal1
-WIRE_DEF = build/flow/results/ihp-sg13g2/queich_usbl/$(or $(CHECK_VARIANT),eco2)/6_final.def
+WIRE_DEF = build/flow/results/ihp-sg13g2/queich_usbl/$(or $(CHECK_VARIANT),eco3)/6_final.def
 wire-layers-fails:
 	mkdir -p $(CHECKS_OUT)/wire_layers_bad
 	awk '/^NETS /{nets=1} nets && !done && sub(/ NEW Metal3 / , " NEW TopMetal1 "){done=1} {print}' $(WIRE_DEF) \
@@ -103,3 +104,18 @@ wire-layers-fails:
 	$(call expect_failure,$(PYTHON) scripts/wire_layers.py --def $(CHECKS_OUT)/wire_layers_bad/bad.def,\
 	  $(CHECKS_OUT)/wire_layers_bad/check.log)
 
+
+# the floorplan check on the final database
+FLOORPLAN_FINAL = $(MAKE) --no-print-directory -f flow/backend.mk BACKEND_STAGES=1 check-floorplan-final \
+                  FLOW_VARIANT=$(or $(CHECK_VARIANT),eco3)
+floorplan-final:
+	$(FLOORPLAN_FINAL)
+
+# a keep-out of 400 um where 350 um is drawn: the cells and wires at its edge must be found
+floorplan-final-fails:
+	mkdir -p $(CHECKS_OUT)/floorplan_final_bad
+	@if $(FLOORPLAN_FINAL) KEEPOUT_SIDE=400 > $(CHECKS_OUT)/floorplan_final_bad/check.log 2>&1; then \
+	  echo "$@: the check passed on a bad input"; exit 1; \
+	elif ! grep -q "^FAIL .* in the keep-out" $(CHECKS_OUT)/floorplan_final_bad/check.log; then \
+	  tail -5 $(CHECKS_OUT)/floorplan_final_bad/check.log; echo "$@: the check stopped without a verdict"; exit 1; \
+	else grep -h "^FAIL " $(CHECKS_OUT)/floorplan_final_bad/check.log; echo "$@: the check failed as it must"; fi
