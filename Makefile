@@ -25,7 +25,7 @@ cases:
 
 # The whole level from a clean checkout to GDS, then sign-off and the own checks. Each layout is judged by the
 # sign-off command, and the next ECO round repairs it on that run's own parasitics: base, then eco, then eco2,
-# then eco3, which is the layout signed off.
+# then eco3, and the metal ECO eco4 on it, which is the layout signed off.
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 FINAL_OF = build/flow/results/ihp-sg13g2/queich_usbl/$(1)/6_final.gds
 
@@ -37,7 +37,7 @@ build/signoff/%/report.json: build/flow/results/ihp-sg13g2/queich_usbl/%/6_final
 	test -s build/signoff/$*/parasitics/slow_1p08V_125C.spef
 	test -s $@
 
-.PHONY: eco-final eco2-final eco3-final
+.PHONY: eco-final eco2-final eco3-final eco4-final
 eco-final: final
 	$(MAKE) build/signoff/base/report.json
 	$(MAKE) -f flow/backend.mk BACKEND_STAGES=1 final FLOW_VARIANT=eco
@@ -50,5 +50,8 @@ eco3-final: eco2-final
 	$(MAKE) build/signoff/eco2/report.json
 	$(MAKE) -f flow/backend.mk BACKEND_STAGES=1 final FLOW_VARIANT=eco3
 
-signoff-run: eco3-final
+eco4-final: eco3-final
+	$(MAKE) -f flow/backend.mk BACKEND_STAGES=1 final FLOW_VARIANT=eco4
+
+signoff-run: eco4-final
 	$(SIGNOFF_RUN)

@@ -91,3 +91,13 @@ Clock trees
 -----------
 
 Each of ``clk``, ``tdm_bclk`` and ``jtag_tck`` gets its own tree from its pad. Liberty's fanout limit of 8 holds on clock nets, so leaf clusters have at most 8 sinks within 60 um, and buffers repeat every 100 um. The macros' clock pins are taken off the net before the tree is built and each then gets a buffer of its own, hung from the parent of the leaf buffer that clocks its read registers, so that a macro is never clocked after the registers that take its read data. After the tree, the constraints are read again so that port budgets count from the clock arrivals, and setup and hold are repaired at the slow and fast corners together.
+
+Fill
+----
+
+The kit's density rules (section 5.18 of its rule deck) ask for at least 25% of Activ, GatPoly and each metal in every 800 um window at a 400 um step, and at most 75% in a window and 60% of the die for each metal. The GDS gets its fill in four steps after the seal ring:
+
+- Activ and GatPoly tiles (3.2 um squares and a GatPoly corner on a 5 um grid) outside every cell with front-end layers, 1.5 um from cell outlines and the seal ring (``flow/scripts/fill.py``). The kit's own Activ fill did not finish on a die of this size.
+- Metal1 bars between the rails of filler cells, where the kit's square grid seldom lands (same script).
+- The kit's metal and top-metal fill (its ``filler.py``, without Activ).
+- Metal2 to Metal5 bars along each layer's routing direction, 1 um wide at a 1.5 um pitch and 4, 2 or 1 um long, in the room that the kit's fixed grid leaves between routed wires, 0.5 um from every wire and fill shape, in the 400 um tiles where the layer is under 32% (``flow/scripts/fill_metal.py``). Over the north band and the spine's mouth the routed wires and the kit's fill gave Metal2 to Metal4 only 18 to 25% in eleven windows; filling every tile instead would have brought Metal4 to 57% of the die. Macros, pads and bond pads are kept out whole, 0.5 um from their outlines, and a last check drops every bar that breaks the filler width, space or spacing rules.

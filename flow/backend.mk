@@ -110,6 +110,14 @@ $(RESULTS)/5_4_eco.odb: export SIGNOFF_PARASITICS := $(SIGNOFF_PARASITICS)
 $(RESULTS)/5_4_eco.odb: $(BASE_RESULTS)/6_final.odb $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
                         $(call content,$(SCRIPTS)/eco_electrical.tcl $(COMMON))
 	$(call run_stage,$<,eco_electrical)
+else ifeq ($(FLOW_VARIANT),eco4)
+# A metal ECO on eco3: a read register moved from a trunk net of the clock tree to its siblings' leaf buffer.
+# Its stages run at four threads, pinned so that the router repeats its result.
+BASE_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco3
+NUM_CORES := 4
+
+$(RESULTS)/5_4_eco.odb: $(BASE_RESULTS)/6_final.odb $(call content,$(SCRIPTS)/eco_clock_leaf.tcl $(COMMON))
+	$(call run_stage,$<,eco_clock_leaf)
 else
 $(RESULTS)/5_3_antenna.spef: $(RESULTS)/5_3_antenna.odb $(call content,$(SCRIPTS)/extract.tcl)
 	$(call run_stage,$<,extract)

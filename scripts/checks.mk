@@ -95,7 +95,7 @@ wire-layers:
 	$(PYTHON) scripts/wire_layers.py
 
 # one signal wire segment moved to TopMetal1
-WIRE_DEF = build/flow/results/ihp-sg13g2/queich_usbl/$(or $(CHECK_VARIANT),eco3)/6_final.def
+WIRE_DEF = build/flow/results/ihp-sg13g2/queich_usbl/$(or $(CHECK_VARIANT),eco4)/6_final.def
 wire-layers-fails:
 	mkdir -p $(CHECKS_OUT)/wire_layers_bad
 	awk '/^NETS /{nets=1} nets && !done && sub(/ NEW Metal3 / , " NEW TopMetal1 "){done=1} {print}' $(WIRE_DEF) \
@@ -107,7 +107,7 @@ wire-layers-fails:
 
 # the floorplan check on the final database
 FLOORPLAN_FINAL = $(MAKE) --no-print-directory -f flow/backend.mk BACKEND_STAGES=1 check-floorplan-final \
-                  FLOW_VARIANT=$(or $(CHECK_VARIANT),eco3)
+                  FLOW_VARIANT=$(or $(CHECK_VARIANT),eco4)
 floorplan-final:
 	$(FLOORPLAN_FINAL)
 

@@ -4,7 +4,7 @@ patience = 4
 
 # flow variant and the stage of its judged database
 [vars]
-variant = "eco3"
+variant = "eco4"
 final = "6_final"
 
 [files]

@@ -14,6 +14,7 @@ proc route_again {} {
 
 # diodes for what the routed wires still break, then the touched nets are routed again
 set round 0
+set routed 0
 set violations [check_antennas -report_file $::env(REPORTS)/antenna_$round.rpt]
 puts "FLOW-ANTENNA round $round $violations nets"
 while {$violations > 0 && $round < $::env(ANTENNA_ROUNDS)} {
@@ -23,9 +24,15 @@ while {$violations > 0 && $round < $::env(ANTENNA_ROUNDS)} {
   }
   require_legal "after diode insertion"
   route_again
+  set routed 1
   set violations [check_antennas -report_file $::env(REPORTS)/antenna_$round.rpt]
   puts "FLOW-ANTENNA round $round $violations nets"
 }
-puts "FLOW-ROUTE [detailed_route_num_drvs] violations after antenna repair"
+# the router's count exists only once it has run in this session
+if {$routed} {
+  puts "FLOW-ROUTE [detailed_route_num_drvs] violations after antenna repair"
+} else {
+  puts "FLOW-ROUTE no antenna repair: the wires are those of the stage before"
+}
 
 save_stage
