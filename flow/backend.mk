@@ -98,7 +98,7 @@ $(RESULTS)/5_4_eco.odb: $(BASE_RESULTS)/6_final.odb $(SIGNOFF_PARASITICS)/slow_1
                         $(call content,$(SCRIPTS)/eco_signoff.tcl $(COMMON))
 	$(call run_stage,$<,eco_signoff)
 else ifeq ($(FLOW_VARIANT),eco3)
-# The last round, eco3, starts from eco2 and its sign-off run, and repairs slew and capacitance with margins.
+# The third round, eco3, starts from eco2 and its sign-off run, and repairs slew and capacitance with margins.
 BASE_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco2
 SIGNOFF_PARASITICS := $(FLOW_ROOT)/build/signoff/eco2/parasitics
 export ECO_SETUP_MARGIN = 0.05

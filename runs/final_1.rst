@@ -104,4 +104,4 @@ The own checks pass on ``eco2``: the scan shift through all six chains, the four
 Not run
 -------
 
-The base and ``eco`` sign-off runs were stopped before ``drc``, ``gatesim``, ``rtl``, ``mutants`` and the project checks, once the next round was built. The floorplan check stops on the routed database (a changed database call in its keep-out part) and was run on the placed one only.
+The base and ``eco`` sign-off runs were stopped before ``drc``, ``gatesim``, ``rtl``, ``mutants`` and the project checks, once the next round was built. The floorplan check stops on the routed database (a changed database call in its keep-out part) and was run on the placed one only (mended in final_2).

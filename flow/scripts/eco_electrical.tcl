@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] backend.tcl]
 load_clocked_stage
 
-# The last ECO round: slew and capacitance on the sign-off run's parasitics of the second round, with margins
+# The third ECO round: slew and capacitance on the sign-off run's parasitics of the second round, with margins
 # for the wires that this round routes again. The second round's reroute lengthened four nets over the slew
 # limit (at most by 0.31 ns) and five over 300 fF (at most by 18 fF) after its own repair had cleared them.
 # Setup and hold are repaired with the margins of the earlier rounds; no delay chain is added. The sign-off
