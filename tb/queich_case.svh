@@ -119,6 +119,13 @@
         end
         if (irq_driven && irq === 1'b1)
             check(0, "irq still high with the FIFO empty");
+        // each burst's last restart sets the last steering latency before its record is offered
+        if (irq_driven) begin
+            spi_transfer({1'b0, REG_STEER_CYCLES}, 1, 0, 0.0, 0);
+            check(spi_rx[0][31:16] >= STEER_CYCLES_MIN && spi_rx[0][31:16] <= spi_rx[0][15:0],
+                  $sformatf("STEER_CYCLES %08h after record %0d: last under %0d or above largest",
+                            spi_rx[0], records_read, STEER_CYCLES_MIN));
+        end
         spi_unlock();
     endtask
 

@@ -2,10 +2,24 @@
     bit side_traffic_running = 0;
     bit tap_scan_running = 0;
 
+    // A read that the beamformer has in flight when a restart comes completes and is dropped (unit
+    // description Beamformer, Restart and stop). In the cases bearing and tdm_reset the bit clock
+    // pauses once in each burst, before the frame that completes the sample after the last restart's
+    // peak, for a whole number of core clock periods, so that the last restart lands while the read
+    // of bank 7 is in flight: a word taken from that read would give an early first output and a
+    // steering latency under its minimum. The pauses were placed by simulating the RTL at seed 1 with
+    // the beamformer's read and restart signals traced; at other seeds, or after a change of the
+    // RTL's cycle timing, the restart may miss the three cycles of that read, and the run still passes.
     task automatic run_case();
         load_case(case_name);
         if (!case_loaded)
             return;
+        if (case_name == "bearing") begin
+            tdm_pause_before(1577, 247);
+            tdm_pause_before(3805, 249);
+        end else if (case_name == "tdm_reset") begin
+            tdm_pause_before(1597, 248);
+        end
         case_prologue(0);
         case_stream(-1, 0);
     endtask

@@ -24,6 +24,12 @@
     int      case_pings [0:63];
     event    tdm_period_begun;
 
+    // bit clock pauses: before case frame tdm_pause_frame[i] the clock stays high for
+    // tdm_pause_cycles[i] core clock periods. Whole periods keep the clocks' phase.
+    int      tdm_pause_count = 0;
+    int      tdm_pause_frame [0:7];
+    int      tdm_pause_cycles [0:7];
+
     // one 128-bit period from its first falling edge. A frame has fsync high from bit 0 for a random
     // number of bits, and each slot MSB first, the sample in its first 16 bits and random bits in the
     // rest. An idle period keeps fsync and the data low.
@@ -114,6 +120,9 @@
                 TDM_CASE: begin
                     tdm_case_current = tdm_case_next;
                     tdm_case_next++;
+                    for (int i = 0; i < tdm_pause_count; i++)
+                        if (tdm_pause_frame[i] == tdm_case_current)
+                            #(real'(tdm_pause_cycles[i]) * clk_period_ns);
                     tdm_send_period(1, case_frames[tdm_case_current]);
                     if (tdm_case_next >= case_frame_count) begin
                         tdm_case_current = -1;
@@ -137,6 +146,12 @@
             endcase
         end
     end
+
+    task automatic tdm_pause_before(input int frame, input int cycles);
+        tdm_pause_frame[tdm_pause_count] = frame;
+        tdm_pause_cycles[tdm_pause_count] = cycles;
+        tdm_pause_count++;
+    endtask
 
     // the case's frames go out back to back, from the period after the next, or with at_once
     // from the next
