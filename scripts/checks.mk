@@ -4,12 +4,12 @@ CHECK_OPENROAD = timeout 600 openroad -exit -no_init -threads 2
 
 .PHONY: own-checks own-checks-fails scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails \
         hold-share hold-share-fails accumulator-loop accumulator-loop-synth accumulator-loop-fails \
-        wire-layers wire-layers-fails floorplan-final floorplan-final-fails
+        wire-layers wire-layers-fails floorplan-final floorplan-final-fails macro-clock-lead macro-clock-lead-fails
 
-own-checks: scan-shift reset-xcheck hold-share accumulator-loop wire-layers floorplan-final
+own-checks: scan-shift reset-xcheck hold-share accumulator-loop wire-layers floorplan-final macro-clock-lead
 
 own-checks-fails: scan-shift-fails reset-xcheck-fails hold-share-fails accumulator-loop-fails wire-layers-fails \
-                  floorplan-final-fails
+                  floorplan-final-fails macro-clock-lead-fails
 
 # a fails target passes only when its check fails on a broken copy of the current input
 define expect_failure
@@ -119,3 +119,15 @@ floorplan-final-fails:
 	elif ! grep -q "^FAIL .* in the keep-out" $(CHECKS_OUT)/floorplan_final_bad/check.log; then \
 	  tail -5 $(CHECKS_OUT)/floorplan_final_bad/check.log; echo "$@: the check stopped without a verdict"; exit 1; \
 	else grep -h "^FAIL " $(CHECKS_OUT)/floorplan_final_bad/check.log; echo "$@: the check failed as it must"; fi
+
+# each SRAM clocked no later than its read registers, on the final database with the sign-off run's parasitics
+macro-clock-lead:
+	$(CHECK_OPENROAD) scripts/macro_clock_lead.tcl || { echo "macro_clock_lead: FAIL openroad stopped or timed out"; exit 1; }
+
+# the macros' own clock buffers four times slower on the launch side
+macro-clock-lead-fails:
+	mkdir -p $(CHECKS_OUT)/macro_clock_lead_bad
+	printf 'source %s\nset_timing_derate -late -cell_delay 4.0 [get_cells clkbuf_macro_*]\n' $(CURDIR)/constraints/func.sdc \
+	  > $(CHECKS_OUT)/macro_clock_lead_bad/late_macro_clock.sdc
+	$(call expect_failure,LEAD_SDC=$(CHECKS_OUT)/macro_clock_lead_bad/late_macro_clock.sdc $(CHECK_OPENROAD) \
+	  scripts/macro_clock_lead.tcl,$(CHECKS_OUT)/macro_clock_lead_bad/check.log)

@@ -10,7 +10,7 @@ The design is described in `doc/specification.rst` (with `doc/units/`), its floo
 
 ## Targets and results
 
-Figures come from the sign-off run on the layout `eco4` at commit `981b939` (`make signoff`'s last round, recorded in `runs/signoff.csv`; run record `runs/final_2.rst`), unless another run is named. Runs are described in `runs/`.
+Figures come from the sign-off run on the layout `eco4` at commit `981b939` (`make signoff`'s last round, recorded in `runs/signoff.csv`; run record `runs/final_2.rst`), unless another run is named; the runs function_tb and toolrows and the SRAM clock lead are recorded in `runs/final_3.rst`. Runs are described in `runs/`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -28,15 +28,15 @@ Figures come from the sign-off run on the layout `eco4` at commit `981b939` (`ma
 | `bench_corr_cycles` | 2,500 | 2,330 | sign-off, `bench` |
 | `bench_steer_cycles` | 2,500 | 673 | same |
 | `bench_bist_cycles` | 20,000 | 5,208 | same |
-| bench time, twelve runs at most | 40 s | 99 s over 7 runs: **missed** | same |
+| bench time, twelve runs at most | 40 s | 90 s over 7 runs: **missed** | `signoff --only lock,design,bench,coverage,mutants`, run function_tb at `1b4c6d9` |
 | gate-level bench, synthesized and final netlist | pass | pass, 14 of 14 (every run, four starts, both netlists) | sign-off, `gatesim` |
 | RTL line and branch coverage | 90% | 98.2% of lines, 95.6% of branches | sign-off, `coverage` |
-| mutants caught, all modules / control | 85% / 70% | 26 of 30 (86.7%; mutant 22 proved equivalent) / 17 of 20 (85%) | sign-off, `mutants` |
+| mutants caught, all modules / control | 85% / 70% | 27 of 30 (90%; mutants 2, 9 and 22 proved equivalent and replaced) / 17 of 20 (85%) | run function_tb at `1b4c6d9` (the eco4 sign-off run at `981b939`, before the bench's restart test: 26 of 30) |
 | equivalence, crossings, structure | pass | pass | sign-off |
 | scan shift through all six chains, final netlist | pass | pass, chains of 1,373 x 3 and 1,372 x 3 | `make scan-shift` on `eco4` |
 | no unknown control output after reset (Icarus), final netlist | none | none | `make reset-xcheck` on `eco4` |
 | each lane's accumulator loop in one cycle | slack >= 0, no multicycle | +1.108 ns worst (lane 0) | `make accumulator-loop` on `eco4` |
-| SRAM clock no later than its read registers | lead >= 0 | +0.015 to +0.172 ns (nominal, slow corner, on `eco`); not measured again on `eco4`, whose only clock change moves one read register later, to its siblings' leaf | final_1 |
+| SRAM clock no later than its read registers | lead >= 0 | every read register of all nine macros; smallest lead +0.061 ns (bank 4), +0.193 to +0.219 ns on the other banks but bank 6 (+0.065 ns) (nominal, slow corner, sign-off parasitics, common-path credit included; without it bank 4 and bank 6 read -0.010 and -0.020 ns) | `make macro-clock-lead` on `eco4` |
 | cells | about 31,000 planned, at most 62,000 | 58,158 placed, **about 88% over the plan** | sign-off, `placement` |
 | utilization by the plan's definition | 52% at RTL freeze | 52.4% on `eco4` (1,018,374 um2 of cells) | `make floorplan-final` |
 | die area | at most 7,963,684 um2 | 7,963,684 um2 (2,822 um square) | sign-off, `goals` |
@@ -53,13 +53,13 @@ Closed:
 - The sign-off run on `eco4` ends in SIGNOFF OPEN with 27 checks passed: timing in every mode and corner, clocks, DRC with density, LVS, IR drop, power, grid, antennas, gate-level bench, coverage, mutants, RTL match, equivalence and crossings. The own checks pass on the final netlist and layout, and each is seen to fail on a bad input (`scripts/README.rst`).
 
 Open, each with its figure in `signoff/pending`, or in this list:
-- The two tri-state pads (`spi_miso`, `jtag_tdo`), listed as the command's: it adds their own pad-pin capacitance (0.345 pF slow, 0.33 pF typical, 0.32 pF fast in the pad's Liberty) to the 10 pF board load and holds the sum to the pad's 10 pF delay-table range. The board load in the constraints is exactly the specification's 10 pF, which stands in; no layout change can meet the item.
-- The routing check's top layer, listed as the command's: the 33 signal pads' bond openings and pad pins are drawn by the kit on TopMetal2, and the command counts them, as ports, as signal nets above Metal5. The router's own wires stay on Metal2 to Metal5 (`make wire-layers`, 956,406 segments on `eco4`).
+- The two tri-state pads (`spi_miso`, `jtag_tdo`), listed as the command's (tried again with signoff 1.6d on `eco4`, run toolrows: unchanged): it adds their own pad-pin capacitance (0.345 pF slow, 0.33 pF typical, 0.32 pF fast in the pad's Liberty) to the 10 pF board load and holds the sum to the pad's 10 pF delay-table range. The board load in the constraints is exactly the specification's 10 pF, which stands in; no layout change can meet the item.
+- The routing check's top layer, listed as the command's (tried again, run toolrows: unchanged): the 33 signal pads' bond openings and pad pins are drawn by the kit on TopMetal2, and the command counts them, as ports, as signal nets above Metal5. The router's own wires stay on Metal2 to Metal5 (`make wire-layers`, 956,406 segments on `eco4`).
 - The cell count is about 88% over the plan's 31,000, mostly in the correlator lanes, the bearing unit and the host interface's FIFO. The function was neither padded nor cut, and the size check passes.
-- The bench takes 99 s against 40 s, which makes gate simulation and mutants slow. The simulation runs about 210,000 core cycles a second, and each burst needs about 1,100 baseband samples of 2,500 cycles.
-- Mutants: 26 of 30 pass the 85% bar by one. Mutant 22 (the equalizer MAC's cancel held low) changes no output and is dropped only when its proof ends within the command's time; in the eco2 run, with the DRC decks beside it, the proof did not end and the check failed (25 of 30). The four other survivors change nothing that a port shows (a lane clock gate forced on, the replica read in its write slot, an equalizer sample bank rewritten before use, and a beamformer restart with a read in flight that the schedule never allows).
+- The bench takes 90 s against 40 s, which makes gate simulation and mutants slow. The simulation runs about 210,000 core cycles a second, and each burst needs about 1,100 baseband samples of 2,500 cycles.
+- Mutants: 27 of 30 (run function_tb). Mutant 22 (the equalizer MAC's cancel held low) changes no output and is replaced only when its proof ends within the command's time; in the eco2 run, with the DRC decks beside it, and in the CI run of commit `1e8a481` the proof did not end, which then left 25 of 30 and failed the check. The bench now also catches the beamformer mutant that keeps a read in flight at a restart (survivor 8 until then): in the cases `bearing` and `tdm_reset` the TDM bit clock pauses once in each burst so that the last bearing restart comes while the read of bank 7 is in flight, and STEER_CYCLES is read after every record. The pauses were placed by tracing the RTL at seed 1; a change of the RTL's cycle timing can move the restart off those three cycles, and the runs would still pass without showing it. The three survivors left change nothing that a port shows (a lane clock gate forced on, the replica read in its write slot, an equalizer sample bank rewritten before use).
 - Hold margin in test mode: the worst hold is +0.004 ns (`shift` and `capture`, fast corner, `spi_sclk` into its synchronizer), through delay chains sized by hand from the sign-off figures.
-- `make signoff` has not been run end to end from a clean checkout in one command: its stages ran one by one (runs final_1 and final_2). A whole run takes about five hours on eight cores.
+- `make signoff` has not been run end to end from a clean checkout in one command: its stages ran one by one (runs final_1 and final_2). From the stage times, a whole run takes about nine and a half hours on eight cores (the base layout about 2.5 h, four whole sign-off runs of about 80 min, four ECO rounds of 20 to 30 min), longer than one working session here.
 - Metal, Activ and GatPoly fill cover the keep-out corner, which holds no cell, wire or strap. Whether the density rules pass with that corner left empty was not tried.
 - The north and south supply pads are not strapped to the core ring (design review N9); IR drop passes without them.
 
@@ -77,7 +77,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow throug
 | `make synth`, `make floorplan`, `make place`, `make groute` | flow stages; each saves a database under `build/flow` |
 | `make cts`, `make route`, `make eco`, `make final` | the back end of the base layout to GDS |
 | `make signoff` | the whole level: the base layout to GDS, its sign-off run, the three ECO rounds on the sign-off parasitics (`eco`, `eco2`, `eco3`), the metal ECO `eco4`, the sign-off run on `eco4` and the own checks |
-| `make own-checks`, `make own-checks-fails` | scan shift simulation, four-state reset check, hold-buffer share, accumulator loop, wire layers and the floorplan check on `eco4`, and each on a broken copy |
+| `make own-checks`, `make own-checks-fails` | scan shift simulation, four-state reset check, hold-buffer share, accumulator loop, wire layers, the floorplan check and the SRAM clock lead on `eco4`, and each on a broken copy |
 | `make handoff FLOW_VARIANT=eco4` | the hand-off views in `build/handoff`: GDS, abstract LEF, Liberty per corner, netlists, SPEF and SDC per mode |
 
-Stages rerun when the content of their scripts, settings, constraints or RTL changes, not on dates (`flow/content.mk`). The project needs the `signoff` command (the project's sign-off, version 1.6), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2 kit with its SRAM and I/O libraries under `$PDK_ROOT`. `build/` holds every generated file and is not committed. A whole `make signoff` takes about five hours on eight cores (estimated from the stage times; not run in one piece).
+Stages rerun when the content of their scripts, settings, constraints or RTL changes, not on dates (`flow/content.mk`). The project needs the `signoff` command (the project's sign-off, version 1.6), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2 kit with its SRAM and I/O libraries under `$PDK_ROOT`. `build/` holds every generated file and is not committed. A whole `make signoff` takes about nine and a half hours on eight cores (estimated from the stage times; not run in one piece).
