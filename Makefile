@@ -23,17 +23,19 @@ early: place
 cases:
 	$(PYTHON) model/make_cases.py
 
-# The whole level from a clean checkout to GDS, then sign-off and the own checks. Each layout is judged by the
-# sign-off command, and the next ECO round repairs it on that run's own parasitics: base, then eco, then eco2,
-# then eco3, and the metal ECO eco4 on it, which is the layout signed off.
+# The whole level from a clean checkout to GDS, then sign-off and the own checks. The next ECO round repairs
+# each layout on the sign-off command's own parasitics of it: base, then eco, then eco2, then eco3, and the metal
+# ECO eco4 on it, which is the layout signed off. The rounds between need only the parasitics, so the command
+# runs its parasitics check alone there; ROUND_CHECKS = all judges every round whole (about 80 minutes each).
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 FINAL_OF = build/flow/results/ihp-sg13g2/queich_usbl/$(1)/6_final.gds
+ROUND_CHECKS ?= parasitics
 
 signoff: signoff-run own-checks
 
 # a judged round may fail; the next round needs only its parasitics
 build/signoff/%/report.json: build/flow/results/ihp-sg13g2/queich_usbl/%/6_final.gds
-	-$(SIGNOFF_RUN) -D variant=$* --out build/signoff/$*
+	-$(SIGNOFF_RUN) $(if $(filter all,$(ROUND_CHECKS)),,--only $(ROUND_CHECKS)) -D variant=$* --out build/signoff/$*
 	test -s build/signoff/$*/parasitics/slow_1p08V_125C.spef
 	test -s $@
 

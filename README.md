@@ -59,7 +59,7 @@ Open, each with its figure in `signoff/pending`, or in this list:
 - The bench takes 90 s against 40 s, which makes gate simulation and mutants slow. The simulation runs about 210,000 core cycles a second, and each burst needs about 1,100 baseband samples of 2,500 cycles.
 - Mutants: 27 of 30 (run function_tb). Mutant 22 (the equalizer MAC's cancel held low) changes no output and is replaced only when its proof ends within the command's time; in the eco2 run, with the DRC decks beside it, and in the CI run of commit `1e8a481` the proof did not end, which then left 25 of 30 and failed the check. The bench now also catches the beamformer mutant that keeps a read in flight at a restart (survivor 8 until then): in the cases `bearing` and `tdm_reset` the TDM bit clock pauses once in each burst so that the last bearing restart comes while the read of bank 7 is in flight, and STEER_CYCLES is read after every record. The pauses were placed by tracing the RTL at seed 1; a change of the RTL's cycle timing can move the restart off those three cycles, and the runs would still pass without showing it. The three survivors left change nothing that a port shows (a lane clock gate forced on, the replica read in its write slot, an equalizer sample bank rewritten before use).
 - Hold margin in test mode: the worst hold is +0.004 ns (`shift` and `capture`, fast corner, `spi_sclk` into its synchronizer), through delay chains sized by hand from the sign-off figures.
-- `make signoff` has not been run end to end from a clean checkout in one command: its stages ran one by one (runs final_1 and final_2). From the stage times, a whole run takes about nine and a half hours on eight cores (the base layout about 2.5 h, four whole sign-off runs of about 80 min, four ECO rounds of 20 to 30 min), longer than one working session here.
+- `make signoff` has not been run end to end from a clean checkout in one command: its stages ran one by one (runs final_1 and final_2). The rounds between the layouts now run only the command's parasitics check (2 min 14 s on `eco2`, whose three SPEF files came out identical to those of its whole run but for the date line), so from the stage times a whole run takes about five and a half hours on eight cores (the base layout about 2.5 h, four ECO rounds of 20 to 30 min, the whole sign-off run on `eco4` about 80 min).
 - Metal, Activ and GatPoly fill cover the keep-out corner, which holds no cell, wire or strap. Whether the density rules pass with that corner left empty was not tried.
 - The north and south supply pads are not strapped to the core ring (design review N9); IR drop passes without them.
 
@@ -76,8 +76,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow throug
 | `make cases` | regenerates `tests/cases/` from the model (needs Python with numpy) |
 | `make synth`, `make floorplan`, `make place`, `make groute` | flow stages; each saves a database under `build/flow` |
 | `make cts`, `make route`, `make eco`, `make final` | the back end of the base layout to GDS |
-| `make signoff` | the whole level: the base layout to GDS, its sign-off run, the three ECO rounds on the sign-off parasitics (`eco`, `eco2`, `eco3`), the metal ECO `eco4`, the sign-off run on `eco4` and the own checks |
+| `make signoff` | the whole level: the base layout to GDS, the sign-off command's parasitics of it, the three ECO rounds on those parasitics (`eco`, `eco2`, `eco3`, each extracted again by the command), the metal ECO `eco4`, the whole sign-off run on `eco4` and the own checks; `ROUND_CHECKS=all` judges every round whole |
 | `make own-checks`, `make own-checks-fails` | scan shift simulation, four-state reset check, hold-buffer share, accumulator loop, wire layers, the floorplan check and the SRAM clock lead on `eco4`, and each on a broken copy |
 | `make handoff FLOW_VARIANT=eco4` | the hand-off views in `build/handoff`: GDS, abstract LEF, Liberty per corner, netlists, SPEF and SDC per mode |
 
-Stages rerun when the content of their scripts, settings, constraints or RTL changes, not on dates (`flow/content.mk`). The project needs the `signoff` command (the project's sign-off, version 1.6), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2 kit with its SRAM and I/O libraries under `$PDK_ROOT`. `build/` holds every generated file and is not committed. A whole `make signoff` takes about nine and a half hours on eight cores (estimated from the stage times; not run in one piece).
+Stages rerun when the content of their scripts, settings, constraints or RTL changes, not on dates (`flow/content.mk`). The project needs the `signoff` command (the project's sign-off, version 1.6), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2 kit with its SRAM and I/O libraries under `$PDK_ROOT`. `build/` holds every generated file and is not committed. A whole `make signoff` takes about five and a half hours on eight cores (estimated from the stage times; not run in one piece).
