@@ -1,7 +1,7 @@
-final_3: the bench's restart test, the SRAM clock lead on eco4 and the tool rows again
-======================================================================================
+final_3: the bench's restart test, the SRAM clock lead, the tool rows again and make signoff in one piece
+=========================================================================================================
 
-No new layout: ``eco4`` (final_2) stays the signed-off layout. This run answered three open items of final_2 on an otherwise idle machine, at commit ``1b4c6d9`` and the commit that follows it.
+No new layout: ``eco4`` (final_2) stays the signed-off layout. This run answered four open items of final_2 on an otherwise idle machine, at commits ``1b4c6d9`` to ``25e34ba``: the mutants' margin, the SRAM clock lead on ``eco4``, the tool rows, and ``make signoff`` in one command from a clean checkout.
 
 Why
 ---
@@ -111,3 +111,26 @@ Tool rows
 ---------
 
 ``signoff run --only electrical,routing -j 4`` on ``eco4`` (run toolrows, signoff 1.6d): unchanged. ``electrical`` fails only the capacitance items of the two tri-state pads (10.35, 10.33 and 10.32 pF against 10, 10 and 10.08 pF), ``routing`` only ``top_layer`` (33 pad nets on TopMetal2). Both stay in ``signoff/pending`` with reasons that start with 'tool:'.
+
+make signoff from a clean checkout (run repro)
+----------------------------------------------
+
+The rounds between the layouts now run only the sign-off command's ``parasitics`` check, which is all the next ECO round reads (commit ``25e34ba``; ``ROUND_CHECKS=all`` restores the whole runs). On ``eco2`` that check took 2 min 14 s, and its three SPEF files were identical to those of the whole eco2 run but for their date line.
+
+``make signoff`` then ran in one command in a fresh clone of ``25e34ba`` with an empty build folder, beside no other run but the CI rehearsal in its first half hour: 3 h 33 min (13:19 to 16:52: the base layout to GDS 75 min, the ECO rounds ``eco`` to ``eco4`` with their parasitics runs 79 min, the whole sign-off run on ``eco4`` and the own checks 59 min), exit code 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Compared with the layouts of final_1 and final_2
+     - Result
+   * - synthesized netlist
+     - identical but for the checkout's path in source attributes
+   * - ``6_final.def`` and ``6_final.v`` of ``base``, ``eco``, ``eco2``, ``eco3``, ``eco4``
+     - identical (date and comment lines left out)
+   * - ``eco4/6_final.gds``
+     - identical in all 15,632,273 records but the library's and structures' date records
+   * - sign-off run on ``eco4``
+     - SIGNOFF OPEN, 27 checks passed, ``electrical`` and ``routing`` open on their ``tool:`` rows; setup +0.075 ns, hold +0.004 ns (shift and capture, fast), IR 0.446%, power 47.81 mW, mutants 27 of 30 and 17 of 20, DRC and LVS clean
+   * - own checks
+     - all pass: scan shift, four-state reset, hold share 1.71%, accumulator loops +1.108 ns, wire layers (956,406 segments), floorplan (52.4%), SRAM clock lead +0.061 ns

@@ -50,6 +50,7 @@ Closed:
 - The whole RTL at the plan's size with `LANES` = 3, the chip top with all 51 pads and the nine macros, and the top-level bench with seven runs.
 - The floorplan of the spine (design review N4 to N10): macro columns at the core's west and east edges, lanes in the spine, read registers at their pins, channel buffers at the spine ends. Global routing has no overflow, and detailed routing ends with no violation.
 - Scan (six chains by location, lockups at every clock change), clock trees with the macros clocked ahead of their read registers, repair at the tree and at global route, detailed routing, antenna repair, three ECO rounds on the sign-off parasitics and one metal ECO on a clock pin, fill (own Activ, GatPoly and Metal1 tiles, the kit's metal fill, own Metal2 to Metal5 bars in the sparse tiles) and the GDS with seal ring.
+- `make signoff` from a clean checkout of commit `25e34ba`, in one command (run repro in `runs/final_3.rst`): 3 h 33 min on this machine, every layout from `base` to `eco4` identical to the recorded one (DEF and netlist; the final GDS identical but for its date records), the sign-off run on it SIGNOFF OPEN with the same 27 checks passed and the same figures, mutants 27 of 30, and all own checks passing.
 - The sign-off run on `eco4` ends in SIGNOFF OPEN with 27 checks passed: timing in every mode and corner, clocks, DRC with density, LVS, IR drop, power, grid, antennas, gate-level bench, coverage, mutants, RTL match, equivalence and crossings. The own checks pass on the final netlist and layout, and each is seen to fail on a bad input (`scripts/README.rst`).
 
 Open, each with its figure in `signoff/pending`, or in this list:
@@ -59,7 +60,6 @@ Open, each with its figure in `signoff/pending`, or in this list:
 - The bench takes 90 s against 40 s, which makes gate simulation and mutants slow. The simulation runs about 210,000 core cycles a second, and each burst needs about 1,100 baseband samples of 2,500 cycles.
 - Mutants: 27 of 30 (run function_tb). Mutant 22 (the equalizer MAC's cancel held low) changes no output and is replaced only when its proof ends within the command's time; in the eco2 run, with the DRC decks beside it, and in the CI run of commit `1e8a481` the proof did not end, which then left 25 of 30 and failed the check. The bench now also catches the beamformer mutant that keeps a read in flight at a restart (survivor 8 until then): in the cases `bearing` and `tdm_reset` the TDM bit clock pauses once in each burst so that the last bearing restart comes while the read of bank 7 is in flight, and STEER_CYCLES is read after every record. The pauses were placed by tracing the RTL at seed 1; a change of the RTL's cycle timing can move the restart off those three cycles, and the runs would still pass without showing it. The three survivors left change nothing that a port shows (a lane clock gate forced on, the replica read in its write slot, an equalizer sample bank rewritten before use).
 - Hold margin in test mode: the worst hold is +0.004 ns (`shift` and `capture`, fast corner, `spi_sclk` into its synchronizer), through delay chains sized by hand from the sign-off figures.
-- `make signoff` has not been run end to end from a clean checkout in one command: its stages ran one by one (runs final_1 and final_2). The rounds between the layouts now run only the command's parasitics check (2 min 14 s on `eco2`, whose three SPEF files came out identical to those of its whole run but for the date line), so from the stage times a whole run takes about five and a half hours on eight cores (the base layout about 2.5 h, four ECO rounds of 20 to 30 min, the whole sign-off run on `eco4` about 80 min).
 - Metal, Activ and GatPoly fill cover the keep-out corner, which holds no cell, wire or strap. Whether the density rules pass with that corner left empty was not tried.
 - The north and south supply pads are not strapped to the core ring (design review N9); IR drop passes without them.
 
@@ -80,4 +80,4 @@ It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow throug
 | `make own-checks`, `make own-checks-fails` | scan shift simulation, four-state reset check, hold-buffer share, accumulator loop, wire layers, the floorplan check and the SRAM clock lead on `eco4`, and each on a broken copy |
 | `make handoff FLOW_VARIANT=eco4` | the hand-off views in `build/handoff`: GDS, abstract LEF, Liberty per corner, netlists, SPEF and SDC per mode |
 
-Stages rerun when the content of their scripts, settings, constraints or RTL changes, not on dates (`flow/content.mk`). The project needs the `signoff` command (the project's sign-off, version 1.6), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2 kit with its SRAM and I/O libraries under `$PDK_ROOT`. `build/` holds every generated file and is not committed. A whole `make signoff` takes about five and a half hours on eight cores (estimated from the stage times; not run in one piece).
+Stages rerun when the content of their scripts, settings, constraints or RTL changes, not on dates (`flow/content.mk`). The project needs the `signoff` command (the project's sign-off, version 1.6), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2 kit with its SRAM and I/O libraries under `$PDK_ROOT`. `build/` holds every generated file and is not committed. A whole `make signoff` from a clean checkout took 3 h 33 min (run repro, commit `25e34ba`, pinned at eight threads for the base layout and four for `eco4`).
