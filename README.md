@@ -58,7 +58,7 @@ Open, each with its figure in `signoff/pending`, or in this list:
 - The routing check's top layer, listed as the command's (tried again, run toolrows: unchanged): the 33 signal pads' bond openings and pad pins are drawn by the kit on TopMetal2, and the command counts them, as ports, as signal nets above Metal5. The router's own wires stay on Metal2 to Metal5 (`make wire-layers`, 956,406 segments on `eco4`).
 - The cell count is about 88% over the plan's 31,000, mostly in the correlator lanes, the bearing unit and the host interface's FIFO. The function was neither padded nor cut, and the size check passes.
 - The bench takes 90 s against 40 s, which makes gate simulation and mutants slow. The simulation runs about 210,000 core cycles a second, and each burst needs about 1,100 baseband samples of 2,500 cycles.
-- Mutants: 27 of 30 (run function_tb). Mutant 22 (the equalizer MAC's cancel held low) changes no output and is replaced only when its proof ends within the command's time; in the eco2 run, with the DRC decks beside it, and in the CI run of commit `1e8a481` the proof did not end, which then left 25 of 30 and failed the check. The bench now also catches the beamformer mutant that keeps a read in flight at a restart (survivor 8 until then): in the cases `bearing` and `tdm_reset` the TDM bit clock pauses once in each burst so that the last bearing restart comes while the read of bank 7 is in flight, and STEER_CYCLES is read after every record. The pauses were placed by tracing the RTL at seed 1; a change of the RTL's cycle timing can move the restart off those three cycles, and the runs would still pass without showing it. The three survivors left change nothing that a port shows (a lane clock gate forced on, the replica read in its write slot, an equalizer sample bank rewritten before use).
+- Mutants: 27 of 30 (run function_tb). Mutant 22 (the equalizer MAC's cancel held low) changes no output and is replaced only when its proof ends within the command's time; in the eco2 run, with the DRC decks beside it, and in the CI run of commit `1e8a481` the proof did not end, which then left 25 of 30 and failed the check; with the bench's restart test an unproved mutant 22 leaves 26 of 30, still at the bar. The bench now also catches the beamformer mutant that keeps a read in flight at a restart (survivor 8 until then): in the cases `bearing` and `tdm_reset` the TDM bit clock pauses once in each burst so that the last bearing restart comes while the read of bank 7 is in flight, and STEER_CYCLES is read after every record. The pauses were placed by tracing the RTL at seed 1; a change of the RTL's cycle timing can move the restart off those three cycles, and the runs would still pass without showing it. The three survivors left change nothing that a port shows (a lane clock gate forced on, the replica read in its write slot, an equalizer sample bank rewritten before use).
 - Hold margin in test mode: the worst hold is +0.004 ns (`shift` and `capture`, fast corner, `spi_sclk` into its synchronizer), through delay chains sized by hand from the sign-off figures.
 - Metal, Activ and GatPoly fill cover the keep-out corner, which holds no cell, wire or strap. Whether the density rules pass with that corner left empty was not tried.
 - The north and south supply pads are not strapped to the core ring (design review N9); IR drop passes without them.
