@@ -111,3 +111,9 @@ max = 2500
 [[goal]]
 figure = "bench_bist_cycles"
 max = 20000
+
+# outline fixed at RTL freeze: 52% core utilization (cells and macros over the core less the keep-out),
+# a 2,108 x 2,109 um core and a 2,822 um square die with pad ring and seal ring
+[[goal]]
+figure = "die_area_um2"
+max = 7963684

@@ -132,8 +132,3 @@ from = ["u_core.g_rx[*].u_rx.sample"]
 to = ["u_core.u_capture.g_line[*].sample_q"]
 modes = ["capture"]
 reason = "test_mode holds the line clock gates open, so the held samples load on every clk pulse. The tester drives both clock pads, and the pattern sets the order of their edges."
-
-# the outline fixed at RTL freeze: a 2,108 x 2,109 um core at 52% with the pad ring and seal ring round it
-[[goal]]
-figure = "die_area_um2"
-max = 7963684
