@@ -24,9 +24,9 @@ cases:
 	$(PYTHON) model/make_cases.py
 
 # The whole level from a clean checkout to GDS, then sign-off and the own checks. The next ECO round repairs
-# each layout on the sign-off command's own parasitics of it: base, then eco, then eco2, then eco3, and the metal
-# ECO eco4 on it, which is the layout signed off. The rounds between need only the parasitics, so the command
-# runs its parasitics check alone there; ROUND_CHECKS = all judges every round whole (about 80 minutes each).
+# each layout on the sign-off command's own parasitics of it: base, then eco, then eco2, then eco3, which is the
+# layout signed off. The rounds between need only the parasitics, so the command runs its parasitics check alone
+# there; ROUND_CHECKS = all judges every round whole (about 80 minutes each).
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 FINAL_OF = build/flow/results/ihp-sg13g2/queich_usbl/$(1)/6_final.gds
 ROUND_CHECKS ?= parasitics
@@ -39,7 +39,7 @@ build/signoff/%/report.json: build/flow/results/ihp-sg13g2/queich_usbl/%/6_final
 	test -s build/signoff/$*/parasitics/slow_1p08V_125C.spef
 	test -s $@
 
-.PHONY: eco-final eco2-final eco3-final eco4-final
+.PHONY: eco-final eco2-final eco3-final
 eco-final: final
 	$(MAKE) build/signoff/base/report.json
 	$(MAKE) -f flow/backend.mk BACKEND_STAGES=1 final FLOW_VARIANT=eco
@@ -52,8 +52,5 @@ eco3-final: eco2-final
 	$(MAKE) build/signoff/eco2/report.json
 	$(MAKE) -f flow/backend.mk BACKEND_STAGES=1 final FLOW_VARIANT=eco3
 
-eco4-final: eco3-final
-	$(MAKE) -f flow/backend.mk BACKEND_STAGES=1 final FLOW_VARIANT=eco4
-
-signoff-run: eco4-final
+signoff-run: eco3-final
 	$(SIGNOFF_RUN)

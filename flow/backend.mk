@@ -26,7 +26,9 @@ REPORTS := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 export REPORTS RESULTS
 export QT_QPA_PLATFORM = offscreen
 SCRIPTS := $(FLOW_DIR)/scripts
-COMMON := $(SCRIPTS)/load.tcl $(SCRIPTS)/backend.tcl $(FLOW_DIR)/config.mk $(FLOW_SDC)
+COMMON := $(SCRIPTS)/load.tcl $(SCRIPTS)/rc.tcl $(SCRIPTS)/backend.tcl $(FLOW_DIR)/config.mk $(FLOW_SDC) \
+          $(FLOW_ROOT)/constraints/queich_usbl.sdc
+TEST_SDC := $(FLOW_ROOT)/constraints/shift.sdc $(FLOW_ROOT)/constraints/capture.sdc
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
@@ -50,15 +52,17 @@ export ANTENNA_ROUNDS = 3
 export DIODE_CELL = sg13g2_antennanp
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
-# a stage reads $(1), runs scripts/$(2).tcl and writes its target, and fails on an SDC object that matches nothing
+# a stage reads $(1), runs scripts/$(2).tcl with the settings $(3) and writes its target, and fails on an SDC
+# object that matches nothing
+stage_log = $(LOGS)/$(2)$(patsubst MODE=%,_%,$(filter MODE=%,$(3))).log
 define run_stage
 	@mkdir -p $(LOGS) $(REPORTS) $(RESULTS)
 	@echo "stage $(2): $(notdir $(1)) -> $(notdir $@)"
-	@cd $(FLOW_ROOT) && STAGE_IN=$(1) STAGE_OUT=$@ /usr/bin/time -f "FLOW-TIME $(2) %e s %M kB" \
+	@cd $(FLOW_ROOT) && STAGE_IN=$(1) STAGE_OUT=$@ $(3) /usr/bin/time -f "FLOW-TIME $(2) %e s %M kB" \
 	  openroad -exit -no_init -threads $(NUM_CORES) \
-	  $(SCRIPTS)/$(2).tcl > $(LOGS)/$(2).log 2>&1 || { tail -25 $(LOGS)/$(2).log; exit 1; }
-	@! grep -E "^\[(WARNING|ERROR) STA-[0-9]+\].*not found" $(LOGS)/$(2).log
-	@grep -E "^FLOW-" $(LOGS)/$(2).log || true
+	  $(SCRIPTS)/$(2).tcl > $(stage_log) 2>&1 || { tail -25 $(stage_log); exit 1; }
+	@! grep -E "^\[(WARNING|ERROR) STA-[0-9]+\].*not found" $(stage_log)
+	@grep -E "^FLOW-" $(stage_log) || true
 endef
 
 .PHONY: cts route eco final routed-timing routed-image
@@ -73,7 +77,14 @@ $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb $(call content,$(SCRIPTS)/cts.tcl
 $(RESULTS)/4_2_repair.odb: $(RESULTS)/4_1_cts.odb $(call content,$(SCRIPTS)/post_cts.tcl $(COMMON))
 	$(call run_stage,$<,post_cts)
 
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_2_repair.odb $(call content,$(SCRIPTS)/route_global.tcl $(COMMON))
+# hold in the test modes, each in a session of its own constraints, after the functional repair
+$(RESULTS)/4_3_shift.odb: $(RESULTS)/4_2_repair.odb $(call content,$(SCRIPTS)/test_hold.tcl $(TEST_SDC) $(COMMON))
+	$(call run_stage,$<,test_hold,MODE=shift MODE_SDC=$(FLOW_ROOT)/constraints/shift.sdc)
+
+$(RESULTS)/4_4_capture.odb: $(RESULTS)/4_3_shift.odb $(call content,$(SCRIPTS)/test_hold.tcl $(TEST_SDC) $(COMMON))
+	$(call run_stage,$<,test_hold,MODE=capture MODE_SDC=$(FLOW_ROOT)/constraints/capture.sdc)
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_4_capture.odb $(call content,$(SCRIPTS)/route_global.tcl $(COMMON))
 	$(call run_stage,$<,route_global)
 
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(call content,$(SCRIPTS)/route.tcl $(COMMON))
@@ -83,18 +94,26 @@ $(RESULTS)/5_3_antenna.odb: $(RESULTS)/5_2_route.odb $(call content,$(SCRIPTS)/a
 	$(call run_stage,$<,antenna)
 
 # Setup and hold repaired on the extracted wires, touched nets routed again. The variant eco starts instead from
-# the base variant's final database and the sign-off run's parasitics of it (make signoff runs them all).
-# A second round, the variant eco2, starts from eco and its own sign-off run.
+# the base variant's final database and the sign-off run's parasitics of it (make signoff runs them all): hold in
+# shift and capture first, then the functional repair. A second round, the variant eco2, starts from eco and its
+# own sign-off run.
 ifneq ($(filter eco eco2,$(FLOW_VARIANT)),)
 ECO_FROM := $(if $(filter eco,$(FLOW_VARIANT)),base,eco)
 export ECO_ROUND := $(if $(filter eco,$(FLOW_VARIANT)),1,2)
 BASE_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/$(ECO_FROM)
 SIGNOFF_PARASITICS := $(FLOW_ROOT)/build/signoff/$(ECO_FROM)/parasitics
+export SIGNOFF_PARASITICS
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.1
 
-$(RESULTS)/5_4_eco.odb: export SIGNOFF_PARASITICS := $(SIGNOFF_PARASITICS)
-$(RESULTS)/5_4_eco.odb: $(BASE_RESULTS)/6_final.odb $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
+$(RESULTS)/5_4_shift.odb: $(BASE_RESULTS)/6_final.odb $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
+                          $(call content,$(SCRIPTS)/test_hold.tcl $(TEST_SDC) $(COMMON))
+	$(call run_stage,$<,test_hold,MODE=shift MODE_SDC=$(FLOW_ROOT)/constraints/shift.sdc)
+
+$(RESULTS)/5_4_capture.odb: $(RESULTS)/5_4_shift.odb $(call content,$(SCRIPTS)/test_hold.tcl $(TEST_SDC) $(COMMON))
+	$(call run_stage,$<,test_hold,MODE=capture MODE_SDC=$(FLOW_ROOT)/constraints/capture.sdc)
+
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_4_capture.odb $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
                         $(call content,$(SCRIPTS)/eco_signoff.tcl $(COMMON))
 	$(call run_stage,$<,eco_signoff)
 else ifeq ($(FLOW_VARIANT),eco3)
@@ -110,14 +129,6 @@ $(RESULTS)/5_4_eco.odb: export SIGNOFF_PARASITICS := $(SIGNOFF_PARASITICS)
 $(RESULTS)/5_4_eco.odb: $(BASE_RESULTS)/6_final.odb $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
                         $(call content,$(SCRIPTS)/eco_electrical.tcl $(COMMON))
 	$(call run_stage,$<,eco_electrical)
-else ifeq ($(FLOW_VARIANT),eco4)
-# A metal ECO on eco3: a read register moved from a trunk net of the clock tree to its siblings' leaf buffer.
-# Its stages run at four threads, pinned so that the router repeats its result.
-BASE_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco3
-NUM_CORES := 4
-
-$(RESULTS)/5_4_eco.odb: $(BASE_RESULTS)/6_final.odb $(call content,$(SCRIPTS)/eco_clock_leaf.tcl $(COMMON))
-	$(call run_stage,$<,eco_clock_leaf)
 else
 $(RESULTS)/5_3_antenna.spef: $(RESULTS)/5_3_antenna.odb $(call content,$(SCRIPTS)/extract.tcl)
 	$(call run_stage,$<,extract)
@@ -141,13 +152,16 @@ KIT_KLAYOUT = klayout -n sg13g2 -zz
 GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 DIE_WIDTH = $(word 3,$(DIE_AREA))
 DIE_HEIGHT = $(word 4,$(DIE_AREA))
+KEEPOUT_BOX = $(shell echo $(CORE_AREA) $(KEEPOUT_SIDE) | awk '{print $$3 - $$5, $$4 - $$5, $$3, $$4}')
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(call content,$(SCRIPTS)/gds.py $(SCRIPTS)/fill.py $(SCRIPTS)/fill_metal.py)
+	@mkdir -p $(LOGS)
 	@echo "stage gds: 6_final.def -> 6_final.gds"
 	@$(KIT_ENV) /usr/bin/time -f "FLOW-TIME gds %e s %M kB" $(KIT_KLAYOUT) -r $(SCRIPTS)/gds.py \
 	  -rd def_file=$(RESULTS)/6_final.def -rd top=$(DESIGN_NAME) -rd tech_file=$(KLAYOUT_TECH_FILE) \
 	  -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_FILES)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
-	  -rd die_width=$(DIE_WIDTH) -rd die_height=$(DIE_HEIGHT) -rd out_file=$(RESULTS)/6_1_sealed.gds \
+	  -rd die_width=$(DIE_WIDTH) -rd die_height=$(DIE_HEIGHT) -rd keepout="$(KEEPOUT_BOX)" \
+	  -rd out_file=$(RESULTS)/6_1_sealed.gds \
 	  > $(LOGS)/gds.log 2>&1 || { tail -25 $(LOGS)/gds.log; exit 1; }
 	@grep -E "^gds:|FLOW-TIME" $(LOGS)/gds.log
 	@echo "stage fill_tiles: 6_1_sealed.gds -> 6_2_tiles.gds"
@@ -168,6 +182,10 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb $(call content,$(SCRIPTS)/gds.py 
 	  > $(LOGS)/fill_metal.log 2>&1 || { rm -f $@; tail -25 $(LOGS)/fill_metal.log; exit 1; }
 	@grep -E "^fill_metal:|FLOW-TIME" $(LOGS)/fill_metal.log
 	@test -s $@
+
+.PHONY: keepout-box
+keepout-box:
+	@echo $(KEEPOUT_BOX)
 
 # the floorplan check (scripts/check_floorplan.tcl) on the final database: keep-out, pads, macros, read registers,
 # chains and routing layers after every ECO round

@@ -16,7 +16,7 @@ REPORTS := $(WORK_HOME)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/$(FLOW_VARIANT)
 export REPORTS
 export QT_QPA_PLATFORM = offscreen
 SCRIPTS := $(FLOW_DIR)/scripts
-COMMON := $(SCRIPTS)/load.tcl $(FLOW_DIR)/config.mk $(FLOW_SDC)
+COMMON := $(SCRIPTS)/load.tcl $(SCRIPTS)/rc.tcl $(FLOW_DIR)/config.mk $(FLOW_SDC)
 
 # a stage reads $(1), runs scripts/$(2).tcl and writes its target, and fails on an SDC object that matches nothing
 define run_stage
@@ -100,13 +100,20 @@ $(RESULTS)/5_1_groute.odb: $(RESULTS)/3_place.odb $(call content,$(SCRIPTS)/glob
 check-floorplan: $(RESULTS)/3_place.odb
 	cd $(FLOW_ROOT) && STAGE_IN=$< openroad -exit -no_init $(FLOW_ROOT)/scripts/check_floorplan.tcl
 
-# the check must fail on a copy with bank 3 flipped to R0, pins away from channel B
+# the check must fail on a copy with bank 3 flipped to R0, pins away from channel B, and on one whose north
+# VDD pad has lost its strap to the ring
 .PHONY: check-floorplan-fails
 check-floorplan-fails: $(RESULTS)/3_place.odb
 	cd $(FLOW_ROOT) && STAGE_IN=$< STAGE_OUT=$(RESULTS)/3_place_flipped.odb \
 	  openroad -exit -no_init $(SCRIPTS)/flip_macro.tcl > $(LOGS)/flip_macro.log 2>&1
 	cd $(FLOW_ROOT) && ! STAGE_IN=$(RESULTS)/3_place_flipped.odb \
 	  openroad -exit -no_init $(FLOW_ROOT)/scripts/check_floorplan.tcl
+	cd $(FLOW_ROOT) && STAGE_IN=$< STAGE_OUT=$(RESULTS)/3_place_unstrapped.odb \
+	  openroad -exit -no_init $(SCRIPTS)/drop_pad_strap.tcl > $(LOGS)/drop_pad_strap.log 2>&1
+	cd $(FLOW_ROOT) && STAGE_IN=$(RESULTS)/3_place_unstrapped.odb \
+	  openroad -exit -no_init $(FLOW_ROOT)/scripts/check_floorplan.tcl > $(LOGS)/check_unstrapped.log 2>&1; \
+	  status=$$?; grep "^FAIL core supply pads" $(LOGS)/check_unstrapped.log; \
+	  test $$status -ne 0 && grep -q "^FAIL core supply pads with no strap to their ring: u_pad_vdd_n$$" $(LOGS)/check_unstrapped.log
 
 # layout pictures for runs/images, made by scripts/images.tcl in an offscreen GUI session
 .PHONY: flow-images

@@ -176,6 +176,119 @@ if {!$misplaced} {
   pass "[llength $pads] pads on their planned edges, none abutting"
 }
 
+# every core supply pad strapped from its core-side pins to the ring of its net
+proc box_rect { box } {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc overlap_rect { a b } {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  if {max($ax1, $bx1) >= min($ax2, $bx2) || max($ay1, $by1) >= min($ay2, $by2)} {
+    return {}
+  }
+  return [list [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}] [expr {min($ax2, $bx2)}] [expr {min($ay2, $by2)}]]
+}
+proc inside_rect { inner outer } {
+  lassign $inner ix1 iy1 ix2 iy2
+  lassign $outer ox1 oy1 ox2 oy2
+  return [expr {$ix1 >= $ox1 && $iy1 >= $oy1 && $ix2 <= $ox2 && $iy2 <= $oy2}]
+}
+# joined on the same layer, or through a TopVia2 cut inside the overlap
+proc joined { layer_a rect_a layer_b rect_b cuts } {
+  set common [overlap_rect $rect_a $rect_b]
+  if {$common eq ""} {
+    return 0
+  }
+  if {$layer_a eq $layer_b} {
+    return 1
+  }
+  foreach cut $cuts {
+    if {[inside_rect $cut $common]} {
+      return 1
+    }
+  }
+  return 0
+}
+set supply_pads [concat [insts_of_master sg13g2_IOPadVdd] [insts_of_master sg13g2_IOPadVss]]
+set top_shapes {}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set near {}
+  foreach inst $supply_pads {
+    lappend near [box_rect [$inst getBBox]]
+  }
+  set straps {}
+  set rings {}
+  set cuts {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        if {[[$via getTopLayer] getName] eq "TopMetal2" && [[$via getBottomLayer] getName] eq "TopMetal1"} {
+          lappend cuts [box_rect $box]
+        }
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer ni {TopMetal1 TopMetal2}} {
+        continue
+      }
+      if {[$box getWireShapeType] eq "RING"} {
+        lappend rings [list $layer [box_rect $box]]
+      } else {
+        lappend straps [list $layer [box_rect $box]]
+      }
+    }
+  }
+  dict set top_shapes $net_name [list $straps $rings $cuts]
+}
+set unstrapped {}
+foreach inst $supply_pads {
+  set pin [expr {[[$inst getMaster] getName] eq "sg13g2_IOPadVdd" ? "vdd" : "vss"}]
+  set net_name [[[$inst findITerm $pin] getNet] getName]
+  lassign [dict get $top_shapes $net_name] straps rings cuts
+  set pins {}
+  foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [[$box getTechLayer] getName]
+      # the bond-side pin lies within 10 um of the pad's outer edge
+      if {$layer in {TopMetal1 TopMetal2} && [$box yMin] >= 10000} {
+        lappend pins [list $layer [pad_to_die $inst $box]]
+      }
+    }
+  }
+  set found 0
+  foreach strap $straps {
+    lassign $strap strap_layer strap_rect
+    set to_pad 0
+    foreach item $pins {
+      lassign $item pin_layer pin_rect
+      if {[joined $strap_layer $strap_rect $pin_layer $pin_rect $cuts]} {
+        set to_pad 1
+      }
+    }
+    if {!$to_pad} {
+      continue
+    }
+    foreach item $rings {
+      lassign $item ring_layer ring_rect
+      if {[joined $strap_layer $strap_rect $ring_layer $ring_rect $cuts]} {
+        set found 1
+      }
+    }
+  }
+  if {!$found} {
+    lappend unstrapped [$inst getName]
+  }
+}
+if {[llength $supply_pads] != 10} {
+  fail "[llength $supply_pads] core supply pads, the pad plan has 10"
+} elseif {[llength $unstrapped]} {
+  fail "core supply pads with no strap to their ring: $unstrapped"
+} else {
+  pass "all 10 core supply pads strapped to the ring of their net"
+}
+
 # macro rows, columns and orientations
 set macro_plan {
   0 {0 MX west} 1 {0 MX east} 6 {393 R0 west} 2 {393 R0 east}
@@ -247,6 +360,46 @@ if {$read_registers != 528 || $far_registers} {
   fail "$far_registers of $read_registers read registers lie more than 60 um from their data pins (528 planned)"
 } else {
   pass "all $read_registers read registers within 60 um of their data pins"
+}
+
+# once the tree is built, every read register hangs on a leaf of it, a clock net that feeds no buffer
+set tree_built 0
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    set tree_built 1
+    break
+  }
+}
+if {$tree_built} {
+  set on_trunk {}
+  foreach macro [insts_of_master RM_IHPSG13_*] {
+    foreach iterm [$macro getITerms] {
+      if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[$load getMTerm] getName] ne "D"} {
+          continue
+        }
+        set clock [[[$load getInst] findITerm CLK] getNet]
+        foreach sink [$clock getITerms] {
+          # the tree builder's dummy loads drive nothing
+          if {[$sink isInputSignal] && [string match sg13g2_buf* [[[$sink getInst] getMaster] getName]]
+              && [[[$sink getInst] findITerm X] getNet] ne "NULL"} {
+            lappend on_trunk [[$load getInst] getName]
+            break
+          }
+        }
+      }
+    }
+  }
+  if {[llength $on_trunk]} {
+    fail "[llength $on_trunk] read registers on trunk clock nets: [lrange $on_trunk 0 4]"
+  } else {
+    pass "every read register on a leaf of the clock tree"
+  }
+} else {
+  puts "     read registers' clock leaves: no clock tree yet, not checked"
 }
 
 # scan chains, traced from each scan_in pad to its scan_out pad

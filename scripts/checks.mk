@@ -95,7 +95,7 @@ wire-layers:
 	$(PYTHON) scripts/wire_layers.py
 
 # one signal wire segment moved to TopMetal1
-WIRE_DEF = build/flow/results/ihp-sg13g2/queich_usbl/$(or $(CHECK_VARIANT),eco4)/6_final.def
+WIRE_DEF = build/flow/results/ihp-sg13g2/queich_usbl/$(or $(CHECK_VARIANT),eco3)/6_final.def
 wire-layers-fails:
 	mkdir -p $(CHECKS_OUT)/wire_layers_bad
 	awk '/^NETS /{nets=1} nets && !done && sub(/ NEW Metal3 / , " NEW TopMetal1 "){done=1} {print}' $(WIRE_DEF) \
@@ -107,11 +107,18 @@ wire-layers-fails:
 
 # the floorplan check on the final database
 FLOORPLAN_FINAL = $(MAKE) --no-print-directory -f flow/backend.mk BACKEND_STAGES=1 check-floorplan-final \
-                  FLOW_VARIANT=$(or $(CHECK_VARIANT),eco4)
+                  FLOW_VARIANT=$(or $(CHECK_VARIANT),eco3)
+FINAL_GDS = build/flow/results/ihp-sg13g2/queich_usbl/$(or $(CHECK_VARIANT),eco3)/6_final.gds
+KEEPOUT_GDS = $(PYTHON) scripts/keepout_gds.py --top queich_usbl \
+              --box "$$($(MAKE) -s --no-print-directory -f flow/backend.mk BACKEND_STAGES=1 keepout-box)"
+
+# the database, then the final GDS's keep-out corner on every layer
 floorplan-final:
 	$(FLOORPLAN_FINAL)
+	$(KEEPOUT_GDS) --gds $(FINAL_GDS)
 
-# a keep-out of 400 um where 350 um is drawn: the cells and wires at its edge must be found
+# A keep-out of 400 um where 350 um is drawn: the cells and wires at its edge must be found. Then a copy of the
+# final GDS with one fill bar in the corner.
 floorplan-final-fails:
 	mkdir -p $(CHECKS_OUT)/floorplan_final_bad
 	@if $(FLOORPLAN_FINAL) KEEPOUT_SIDE=400 > $(CHECKS_OUT)/floorplan_final_bad/check.log 2>&1; then \
@@ -119,6 +126,9 @@ floorplan-final-fails:
 	elif ! grep -q "^FAIL .* in the keep-out" $(CHECKS_OUT)/floorplan_final_bad/check.log; then \
 	  tail -5 $(CHECKS_OUT)/floorplan_final_bad/check.log; echo "$@: the check stopped without a verdict"; exit 1; \
 	else grep -h "^FAIL " $(CHECKS_OUT)/floorplan_final_bad/check.log; echo "$@: the check failed as it must"; fi
+	$(KEEPOUT_GDS) --gds $(FINAL_GDS) --add-shape $(CHECKS_OUT)/floorplan_final_bad/filled_corner.gds
+	$(call expect_failure,$(KEEPOUT_GDS) --gds $(CHECKS_OUT)/floorplan_final_bad/filled_corner.gds,\
+	  $(CHECKS_OUT)/floorplan_final_bad/keepout_gds.log)
 
 # each SRAM clocked no later than its read registers, on the final database with the sign-off run's parasitics
 macro-clock-lead:

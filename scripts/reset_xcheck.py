@@ -14,7 +14,7 @@ import cell_models  # noqa: E402
 
 ROOT = os.path.dirname(HERE)
 # the signed-off layout is the last ECO round of the flow; CHECK_VARIANT names another
-RESULTS = os.path.join(ROOT, "build/flow/results/ihp-sg13g2/queich_usbl", os.environ.get("CHECK_VARIANT", "eco4"))
+RESULTS = os.path.join(ROOT, "build/flow/results/ihp-sg13g2/queich_usbl", os.environ.get("CHECK_VARIANT", "eco3"))
 
 # the final netlist when there is one, else synthesis' own
 CANDIDATES = ["6_final.v", "1_synth.v", "1_2_yosys.v"]

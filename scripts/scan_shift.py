@@ -17,7 +17,7 @@ import netlist  # noqa: E402
 
 ROOT = os.path.dirname(HERE)
 # the signed-off layout is the last ECO round of the flow; CHECK_VARIANT names another
-RESULTS = os.path.join(ROOT, "build/flow/results/ihp-sg13g2/queich_usbl", os.environ.get("CHECK_VARIANT", "eco4"))
+RESULTS = os.path.join(ROOT, "build/flow/results/ihp-sg13g2/queich_usbl", os.environ.get("CHECK_VARIANT", "eco3"))
 CHAINS = 6
 
 # chains exist from the stitching stage after global placement onwards

@@ -1,6 +1,6 @@
 set ::project_root [file dirname [file dirname [file normalize [info script]]]]
 # the signed-off layout is the last ECO round of the flow; CHECK_VARIANT names another
-set ::check_variant eco4
+set ::check_variant eco3
 if {[info exists ::env(CHECK_VARIANT)]} {
   set ::check_variant $::env(CHECK_VARIANT)
 }

@@ -4,7 +4,7 @@ patience = 4
 
 # flow variant and the stage of its judged database
 [vars]
-variant = "eco4"
+variant = "eco3"
 final = "6_final"
 
 [files]

@@ -40,6 +40,60 @@ proc distance { x1 y1 x2 y2 } {
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
 }
 
+# A read register that the tree builder left on a trunk net joins the leaf of its nearest sibling read register
+# with room, so that its clock arrives with theirs and its macro's clock leads it by the same margin.
+proc is_trunk { net } {
+  foreach iterm [$net getITerms] {
+    # the tree builder's dummy loads drive nothing
+    if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]
+        && [[[$iterm getInst] findITerm X] getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+set moved 0
+foreach macro [insts_of_master RM_IHPSG13_*] {
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if {[register_clock_net $load] ni {"" NULL}} {
+        lappend registers [$load getInst]
+      }
+    }
+  }
+  foreach register $registers {
+    set clock_net [[$register findITerm CLK] getNet]
+    if {![is_trunk $clock_net]} {
+      continue
+    }
+    lassign [$register getLocation] x y
+    set chosen ""
+    foreach sibling $registers {
+      set leaf [[$sibling findITerm CLK] getNet]
+      if {[is_trunk $leaf] || [fanout_of $leaf] >= 8} {
+        continue
+      }
+      lassign [$sibling getLocation] sx sy
+      if {$chosen eq "" || [distance $x $y $sx $sy] < $best} {
+        set chosen $leaf
+        set best [distance $x $y $sx $sy]
+      }
+    }
+    if {$chosen eq ""} {
+      stage_fail "no leaf with room for read register [$register getName]"
+    }
+    [$register findITerm CLK] disconnect
+    [$register findITerm CLK] connect $chosen
+    puts "FLOW-CTS read register [$register getName] from trunk [$clock_net getName] to leaf [$chosen getName]"
+    incr moved
+  }
+}
+puts "FLOW-CTS $moved read registers moved from trunk nets to leaves"
+
 # the clock net a given number of buffer levels above a leaf buffer, if it has room for one more load
 set macro_levels 3
 proc tap_above { buffer levels } {

@@ -29,7 +29,7 @@ foreach net [$block getNets] {
 global_route -start_incremental
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner [file rootname $spef]_$corner.spef
 }
 slack_line routed
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_last_gasp -sequence "sizeup,swap"

@@ -90,6 +90,15 @@ if seal.is_empty():
 inside = seal.merged().holes()
 free = inside.sized(-um(MARGIN)) - outlines.merged().sized(um(MARGIN))
 
+
+# areas marked on the kit's no-fill layers take no fill of that layer
+def no_fill(number):
+    index = layout.find_layer(number, 23)
+    return pya.Region() if index is None else pya.Region(chip.begin_shapes_rec(index)).merged()
+
+
+free -= (no_fill(1) | no_fill(5)).sized(um(MARGIN))
+
 # Activ and GatPoly on one grid from the origin, so that tiles of separate areas stay apart
 tile = layout.create_cell("fill_activ_gatpoly")
 tile.shapes(layer(*ACTIV_FILL)).insert(ACTIV_BOX)
@@ -108,7 +117,8 @@ for index in metal1_layers:
     shapes = chip.begin_shapes_rec(index)
     shapes.unselect_cells(kit_cells)
     wires.insert(shapes)
-middles = (runs.merged().sized(-um(METAL1_END), 0) & bands) - wires.sized(um(METAL1_SPACE))
+middles = (runs.merged().sized(-um(METAL1_END), 0) & bands) - wires.sized(um(METAL1_SPACE)) \
+    - no_fill(8).sized(um(METAL1_SPACE))
 bar = layout.create_cell("fill_metal1")
 bar.shapes(layer(*METAL1_FILL)).insert(METAL1_BAR)
 gap = (um(ROW_HEIGHT - 2 * (RAIL + METAL1_SPACE)) - um(METAL1_BAR.height())) // 2

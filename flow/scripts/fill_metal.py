@@ -160,6 +160,9 @@ for name, (number, direction) in METALS.items():
     before = shapes_on(indexes, block_cells).merged()
     low0, high0, whole0, sparse = density(before, number)
     free = (inside & sparse) - blocks - keep_away - before.sized(um(SPACE))
+    marked = layout.find_layer(number, 23)
+    if marked is not None:
+        free -= pya.Region(chip.begin_shapes_rec(marked)).merged().sized(um(SPACE))
     print(f"fill_metal: {name} {sparse.count()} tiles of {STEP:.0f} um under {100 * FILL_BELOW:.0f}%, "
           f"{free.area() * dbu * dbu / 1e6:.3f} mm2 free in them in {free.count()} polygons")
     target = layer(number, FILLER)

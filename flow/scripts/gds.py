@@ -4,7 +4,8 @@ import sys
 
 import pya
 
-# run by klayout -n sg13g2 -zz -r, with -rd def_file, lef_files, gds_files, tech_file, top, out_file, allow_empty
+# run by klayout -n sg13g2 -zz -r, with -rd def_file, lef_files, gds_files, tech_file, top, out_file, allow_empty,
+# keepout
 LEF_FILES = lef_files.split()  # noqa: F821
 GDS_FILES = gds_files.split()  # noqa: F821
 ALLOW_EMPTY = re.compile(allow_empty)  # noqa: F821
@@ -63,6 +64,13 @@ seal = layout.add_pcell_variant(
 )
 chip.insert(pya.CellInstArray(seal, pya.Trans()))
 print(f"gds: seal ring {die_box.width()} x {die_box.height()} um, edge {edge} um")
+
+# the keep-out corner is marked on every no-fill layer of the kit, so that no fill step draws there
+NO_FILL_LAYERS = [(1, 23), (5, 23), (8, 23), (10, 23), (30, 23), (50, 23), (67, 23), (126, 23), (134, 23)]
+keepout_box = pya.DBox(*[float(value) for value in keepout.split()])  # noqa: F821
+for number, datatype in NO_FILL_LAYERS:
+    chip.shapes(layout.layer(number, datatype)).insert(keepout_box)
+print(f"gds: keep-out {keepout_box} marked on {len(NO_FILL_LAYERS)} no-fill layers")
 
 save = pya.SaveLayoutOptions()
 save.write_context_info = False

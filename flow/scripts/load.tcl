@@ -1,3 +1,5 @@
+set ::flow_scripts [file dirname [file normalize [info script]]]
+
 proc read_views {} {
   define_corners {*}$::env(CORNERS)
   foreach corner $::env(CORNERS) {
@@ -7,12 +9,13 @@ proc read_views {} {
   }
 }
 
+# a stage times the flow's constraints, or one sign-off mode's where MODE_SDC is set
 proc load_stage { {with_sdc 1} } {
   read_views
   read_db $::env(STAGE_IN)
   if {$with_sdc} {
-    read_sdc $::env(FLOW_SDC)
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    read_sdc [expr {[info exists ::env(MODE_SDC)] ? $::env(MODE_SDC) : $::env(FLOW_SDC)}]
+    source [file join $::flow_scripts rc.tcl]
   }
 }
 
@@ -90,4 +93,30 @@ proc report_units { file_name } {
   }
   puts $report [format "%-16s %7d cells" total $cells]
   close $report
+}
+
+# a box of a pad master in die coordinates
+proc pad_to_die { inst box } {
+  set master [$inst getMaster]
+  set w [$master getWidth]
+  set h [$master getHeight]
+  set bbox [$inst getBBox]
+  set x0 [$bbox xMin]
+  set y0 [$bbox yMin]
+  set corners {}
+  foreach {x y} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+    switch [$inst getOrient] {
+      R0 { lappend corners $x $y }
+      R90 { lappend corners [expr {$h - $y}] $x }
+      R180 { lappend corners [expr {$w - $x}] [expr {$h - $y}] }
+      R270 { lappend corners $y [expr {$w - $x}] }
+      MY { lappend corners [expr {$w - $x}] $y }
+      MX { lappend corners $x [expr {$h - $y}] }
+      MXR90 { lappend corners $y $x }
+      MYR90 { lappend corners [expr {$h - $y}] [expr {$w - $x}] }
+    }
+  }
+  lassign $corners xa ya xb yb
+  return [list [expr {$x0 + min($xa, $xb)}] [expr {$y0 + min($ya, $yb)}] \
+    [expr {$x0 + max($xa, $xb)}] [expr {$y0 + max($ya, $yb)}]]
 }

@@ -38,6 +38,222 @@ add_pdn_connect -grid macros -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Every core supply pad gets a strap from its core-side bus pin to the ring of its net. The ring's own pad
+# connections reach the pads' buses on the west and east edges only, and there through the buses of the fillers.
+# Sizing: the grid's 125 mA budget over five pads of a net, twice that for an uneven share, is 50 mA a pad.
+# A 28 um strap of about 50 um carries that at under 2 mA/um and drops about 2 mV, and the TopVia2 arrays at
+# 2 um pitch give 60 to 200 cuts of 10 mA each. Straps stay under the 30 um width that would need slits, and
+# 5 um from other nets' wide top-metal lines.
+set pad_strap_width 28
+set pad_via_pitch 2.0
+set pad_strap_space 5.0
+set tech [ord::get_db_tech]
+set top_via [$tech findVia TopVia2EWNS]
+
+proc overlaps { a b } {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+proc add_via_array { swire layer_box } {
+  global top_via pad_via_pitch
+  lassign $layer_box x1 y1 x2 y2
+  set pitch [um $pad_via_pitch]
+  set inset [um 1.0]
+  set count 0
+  for {set x [expr {$x1 + $inset}]} {$x <= $x2 - $inset} {incr x $pitch} {
+    for {set y [expr {$y1 + $inset}]} {$y <= $y2 - $inset} {incr y $pitch} {
+      odb::dbSBox_create $swire $top_via $x $y STRIPE
+      incr count
+    }
+  }
+  return $count
+}
+
+set core [core_box]
+set pad_straps {}
+foreach inst [concat [insts_of_master sg13g2_IOPadVdd] [insts_of_master sg13g2_IOPadVss]] {
+  set pin [expr {[[$inst getMaster] getName] eq "sg13g2_IOPadVdd" ? "vdd" : "vss"}]
+  set net [[$inst findITerm $pin] getNet]
+  set bbox [$inst getBBox]
+
+  # edge, and the axis across it
+  if {[$bbox yMax] <= [$core yMin]} {
+    set edge south
+  } elseif {[$bbox yMin] >= [$core yMax]} {
+    set edge north
+  } elseif {[$bbox xMax] <= [$core xMin]} {
+    set edge west
+  } else {
+    set edge east
+  }
+  set across [expr {$edge in {south north} ? "y" : "x"}]
+
+  # core-side bus pins of the pad's net, and other nets' pins in the pad
+  set own {}
+  set others {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni {TopMetal1 TopMetal2}} {
+          continue
+        }
+        set rect [pad_to_die $inst $box]
+        if {[$mterm getName] eq $pin} {
+          # the bond-side pin is the one within 10 um of the pad's outer edge
+          if {[expr {[$box yMin]}] < 10000} {
+            continue
+          }
+          dict lappend own $layer $rect
+        } else {
+          lappend others [list $layer $rect]
+        }
+      }
+    }
+  }
+  if {![dict exists $own TopMetal1]} {
+    stage_fail "pad [$inst getName] has no core-side $pin pin on TopMetal1"
+  }
+
+  # ring segment of the net along this edge
+  set ring {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getWireShapeType] ne "RING"} {
+        continue
+      }
+      set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set long [expr {$across eq "y" ? [$box getDX] > [$box getDY] : [$box getDY] > [$box getDX]}]
+      if {!$long} {
+        continue
+      }
+      set centre [expr {$across eq "y" ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+      set distance [expr {$across eq "y" ? abs($centre - ([$bbox yMin] + [$bbox yMax]) / 2) : abs($centre - ([$bbox xMin] + [$bbox xMax]) / 2)}]
+      if {$ring eq "" || $distance < [lindex $ring 2]} {
+        set ring [list [[$box getTechLayer] getName] $rect $distance]
+      }
+    }
+  }
+  if {$ring eq ""} {
+    stage_fail "no ring of [$net getName] along the $edge edge"
+  }
+  lassign $ring ring_layer ring_rect
+
+  # other nets' supply wires
+  foreach other [[top_block] getNets] {
+    if {$other eq $net || ![$other isSpecial]} {
+      continue
+    }
+    foreach swire [$other getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        set layer [[$box getTechLayer] getName]
+        if {$layer in {TopMetal1 TopMetal2}} {
+          lappend others [list $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        }
+      }
+    }
+  }
+
+  # a strap on each top layer whose corridor from the bus pin to the far side of the ring is free
+  set bus [lindex [dict get $own TopMetal1] 0]
+  set made 0
+  foreach layer {TopMetal1 TopMetal2} {
+    set start [expr {[dict exists $own $layer] ? [lindex [dict get $own $layer] 0] : $bus}]
+    lassign $start bx1 by1 bx2 by2
+    lassign $ring_rect rx1 ry1 rx2 ry2
+    if {$across eq "y"} {
+      set lo [expr {min($by1, $ry1)}]
+      set hi [expr {max($by2, $ry2)}]
+      set span [list $bx1 $bx2]
+    } else {
+      set lo [expr {min($bx1, $rx1)}]
+      set hi [expr {max($bx2, $rx2)}]
+      set span [list $by1 $by2]
+    }
+    # intervals along the edge left free by other nets' shapes in the corridor
+    set free [list $span]
+    foreach item $others {
+      lassign $item other_layer rect
+      if {$other_layer ne $layer} {
+        continue
+      }
+      lassign $rect ox1 oy1 ox2 oy2
+      if {$across eq "y"} {
+        if {$oy2 <= $lo || $oy1 >= $hi} { continue }
+        set cut [list [expr {$ox1 - [um $pad_strap_space]}] [expr {$ox2 + [um $pad_strap_space]}]]
+      } else {
+        if {$ox2 <= $lo || $ox1 >= $hi} { continue }
+        set cut [list [expr {$oy1 - [um $pad_strap_space]}] [expr {$oy2 + [um $pad_strap_space]}]]
+      }
+      set next {}
+      foreach interval $free {
+        lassign $interval a b
+        lassign $cut c d
+        if {$d <= $a || $c >= $b} {
+          lappend next $interval
+          continue
+        }
+        if {$c > $a} { lappend next [list $a $c] }
+        if {$d < $b} { lappend next [list $d $b] }
+      }
+      set free $next
+    }
+    set best {}
+    foreach interval $free {
+      if {$best eq "" || [lindex $interval 1] - [lindex $interval 0] > [lindex $best 1] - [lindex $best 0]} {
+        set best $interval
+      }
+    }
+    if {$best eq "" || [lindex $best 1] - [lindex $best 0] < [um 10]} {
+      continue
+    }
+    lassign $best a b
+    set width [expr {min([um $pad_strap_width], $b - $a)}]
+    set middle [expr {($a + $b) / 2}]
+    set a [expr {$middle - $width / 2}]
+    set b [expr {$a + $width}]
+    if {$across eq "y"} {
+      set strap [list $a $lo $b $hi]
+    } else {
+      set strap [list $lo $a $hi $b]
+    }
+
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $swire [$tech findLayer $layer] {*}$strap STRIPE
+    set cuts 0
+    # cuts onto the ring, and onto the bus where the pad has no pin on this layer
+    set targets [list [list $ring_layer $ring_rect]]
+    if {![dict exists $own $layer]} {
+      lappend targets [list TopMetal1 $bus]
+    }
+    foreach target $targets {
+      lassign $target target_layer target_rect
+      if {$target_layer eq $layer} {
+        continue
+      }
+      lassign $strap sx1 sy1 sx2 sy2
+      lassign $target_rect tx1 ty1 tx2 ty2
+      incr cuts [add_via_array $swire [list [expr {max($sx1, $tx1)}] [expr {max($sy1, $ty1)}] \
+        [expr {min($sx2, $tx2)}] [expr {min($sy2, $ty2)}]]]
+    }
+    puts [format "FLOW-PADSTRAP %s %s %s %s width %.1f um cuts %d" [$inst getName] [$net getName] $edge $layer \
+      [dbu $width] $cuts]
+    incr made
+  }
+  if {!$made} {
+    stage_fail "no free corridor from pad [$inst getName] to the [$net getName] ring"
+  }
+  lappend pad_straps [$inst getName]
+}
+if {[llength $pad_straps] != 10} {
+  stage_fail "[llength $pad_straps] core supply pads strapped, the pad plan has 10"
+}
+
 # every supply pin on a net, and each core net whole from the pads
 set loose {}
 foreach inst [[top_block] getInsts] {

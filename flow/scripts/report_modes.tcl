@@ -3,7 +3,7 @@ read_views
 read_db $::env(STAGE_IN)
 set mode $::env(MODE)
 read_sdc $::env(MODE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join $::flow_scripts rc.tcl]
 estimate_parasitics -placement
 
 # slacks come back in seconds

@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(SPEF)
+  read_spef -corner $corner [file rootname $::env(SPEF)]_$corner.spef
 }
 
 set report [open $::env(REPORTS)/routed_timing_$mode.txt w]
