@@ -123,10 +123,10 @@ The plan was reviewed from the requirements and the plan alone, by working concr
      - None needed: the gap has about 83 tracks a layer and shift timing has 24 ns of slack. The floorplan document says which pads face the spine.
      - scan shift simulation; shift timing
    * - N9
-     - The core ring is joined to supply pads only on the west and east edges. The north and south supply pads feed it only through the I/O ring's supply bus, 400 to 770 um from the nearest strap, which the plan's drop estimate (two-side feed, about 8.3 mV) still allows.
-     - minor
-     - None yet. The sign-off drop analysis is fed at the pads and measures the drop as built.
-     - the sign-off IR check
+     - The core ring is joined to supply pads only on the west and east edges, and there through the buses of the I/O fillers. The north and south supply pads feed it only through the I/O ring's supply bus, 400 to 770 um from the nearest strap, so the grid is fed from three pads of each net where the specification asks for five with one on every edge. On the first full pass the south pads carried 8% of their net's current and the west and east pads up to 33%.
+     - serious
+     - Every core supply pad, found by its master, gets a strap from its core-side bus pin to the ring of its net, sized for twice its share of the grid's current budget (``flow/scripts/pdn.tcl``). The floorplan check fails on a supply pad with no strap to its ring.
+     - the floorplan check and its failing twin; the sign-off IR check with the current of each pad
    * - N10
      - The congestion summary counted only the channels, the spine and the north band, so 1,829 of 2,149 markers of the first spine placement (in the pad ring) and 131 over the columns went unreported.
      - minor

@@ -85,12 +85,16 @@ Power grid
 
 A ring of TopMetal1 and TopMetal2, 10 um wide, runs round the core and is fed by the five VDD and five VSS pads. TopMetal1 straps run north to south and TopMetal2 straps east to west, 4 and 6 um wide at a 100 um pitch, and Metal1 rails follow the rows. Over every macro, Metal5 straps 2 um wide at a 20 um pitch cross its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and join TopMetal1 above.
 
+Every core supply pad is strapped to the ring of its net. The pad's core-side bus pins lie 140 to 178 um into the pad, VDD on TopMetal1 and TopMetal2 and VSS, nearer the core, on TopMetal1 alone. A VDD pad's strap therefore runs on TopMetal2 and a VSS pad's must cross the outer VDD ring on the layer that ring does not use: TopMetal1 on the north and south edges and TopMetal2, from a TopVia2 array on the bus, on the west and east edges. Where a strap and the ring differ in layer, a TopVia2 array at a 2 um pitch joins them. Straps are 28 um wide, under the 30 um at which the kit asks for slits, and keep 5 um from other nets' top-metal lines. The width comes from the grid's budget of 125 mA shared by five pads, doubled for an uneven share: 50 mA per pad gives under 2 mA/um and about 2 mV along a 50 um strap, and the 65 to 196 cuts of each array carry 10 mA each.
+
 The strap pitch comes from the drop budget of 1.6% of 1.2 V, 19 mV on each rail. A current I spread over the core and fed from the ring drops about 0.074 I Rs at the centre, where Rs is the strap sheet resistance times pitch over width. An assumed 0.15 W (125 mA, 86 mW of it in the nine macros) and TopMetal1 at 4 um every 100 um give 0.53 ohm per square and about 5 mV, which leaves the rest for the ring, the rails and the macro straps.
 
 Clock trees
 -----------
 
-Each of ``clk``, ``tdm_bclk`` and ``jtag_tck`` gets its own tree from its pad. Liberty's fanout limit of 8 holds on clock nets, so leaf clusters have at most 8 sinks within 60 um, and buffers repeat every 100 um. The macros' clock pins are taken off the net before the tree is built and each then gets a buffer of its own, hung from the parent of the leaf buffer that clocks its read registers, so that a macro is never clocked after the registers that take its read data. After the tree, the constraints are read again so that port budgets count from the clock arrivals, and setup and hold are repaired at the slow and fast corners together.
+Each of ``clk``, ``tdm_bclk`` and ``jtag_tck`` gets its own tree from its pad. Liberty's fanout limit of 8 holds on clock nets, so leaf clusters have at most 8 sinks within 60 um, and buffers repeat every 100 um. The macros' clock pins are taken off the net before the tree is built and each then gets a buffer of its own, hung from the parent of the leaf buffer that clocks its read registers, so that a macro is never clocked after the registers that take its read data. A read register that the tree builder leaves on a trunk net joins the leaf of its nearest sibling, so that every read register hangs on a leaf and its macro's clock leads it by the same margin. After the tree, the constraints are read again so that port budgets count from the clock arrivals, and setup and hold are repaired at the slow and fast corners together.
+
+Repair times the slow corner at maximum and the fast corner at minimum RC, as sign-off does. Sign-off extracts once and scales every capacitance by 1.12 at the slow and by 0.88 at the fast corner, with the same resistance, so the flow's estimates use layer, via and wire values fitted to that extraction and scaled alike (``flow/scripts/rc.tcl``), and its own extraction writes a copy of the SPEF per corner with the same capacitance unit. Hold in the test modes is repaired after the functional repair, in a session of each mode's constraints (shift, then capture), with the functional margin. Inputs change at the clock pad's edge there while the tree delays the clocks by about 2.5 ns, so the pads need delay of their own. These cells are named ``test_hold_*`` and kept from later setup repair.
 
 Fill
 ----
@@ -101,3 +105,5 @@ The kit's density rules (section 5.18 of its rule deck) ask for at least 25% of 
 - Metal1 bars between the rails of filler cells, where the kit's square grid seldom lands (same script).
 - The kit's metal and top-metal fill (its ``filler.py``, without Activ).
 - Metal2 to Metal5 bars along each layer's routing direction, 1 um wide at a 1.5 um pitch and 4, 2 or 1 um long, in the room that the kit's fixed grid leaves between routed wires, 0.5 um from every wire and fill shape, in the 400 um tiles where the layer is under 32% (``flow/scripts/fill_metal.py``). Over the north band and the spine's mouth the routed wires and the kit's fill gave Metal2 to Metal4 only 18 to 25% in eleven windows; filling every tile instead would have brought Metal4 to 57% of the die. Macros, pads and bond pads are kept out whole, 0.5 um from their outlines, and a last check drops every bar that breaks the filler width, space or spacing rules.
+
+The keep-out corner, 350 um on a side at the core's north-east corner, is left for the process monitor and its ESD clamp that the foundry's test program places. The GDS marks it on the kit's no-fill layers (datatype 23 of Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2), the kit's filler honours them, and the own fill steps subtract them. The floorplan check reads the final GDS and fails on any shape in the corner but those markers and the die and seal-ring outlines that enclose it (``scripts/keepout_gds.py``).

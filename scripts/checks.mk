@@ -141,3 +141,29 @@ macro-clock-lead-fails:
 	  > $(CHECKS_OUT)/macro_clock_lead_bad/late_macro_clock.sdc
 	$(call expect_failure,LEAD_SDC=$(CHECKS_OUT)/macro_clock_lead_bad/late_macro_clock.sdc $(CHECK_OPENROAD) \
 	  scripts/macro_clock_lead.tcl,$(CHECKS_OUT)/macro_clock_lead_bad/check.log)
+
+# the hand-off views read back: timing in every mode and corner against the sign-off run, and the GDS's top and size
+.PHONY: handoff-readback handoff-readback-fails
+HANDOFF_CHECK = $(HANDOFF_MAKE) READBACK_DIR=$(CURDIR)/$(CHECKS_OUT)/$(1)
+
+handoff-readback: handoff
+	@status=0; \
+	$(call HANDOFF_CHECK,handoff_readback) handoff-readback-timing || status=1; \
+	$(call HANDOFF_CHECK,handoff_readback) handoff-readback-gds || status=1; \
+	exit $$status
+
+# the fast corner's SPEF in place of the slow one's, and the kit's replica SRAM in place of the chip's GDS
+READBACK_BAD = $(CHECKS_OUT)/handoff_readback_bad
+handoff-readback-fails: handoff
+	rm -rf $(READBACK_BAD)/views
+	mkdir -p $(READBACK_BAD)/views
+	ln -s $(CURDIR)/build/handoff/queich_usbl.* $(CURDIR)/build/handoff/queich_usbl_*.lib $(CURDIR)/build/handoff/sdc \
+	  $(READBACK_BAD)/views
+	ln -sf $(CURDIR)/build/handoff/queich_usbl_fast_1p32V_m40C.spef $(READBACK_BAD)/views/queich_usbl_slow_1p08V_125C.spef
+	ln -sf $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x16_c2_bm_bist.gds \
+	  $(READBACK_BAD)/views/queich_usbl.gds
+	$(call expect_failure,$(call HANDOFF_CHECK,handoff_readback_bad) handoff-readback-timing \
+	  READBACK_VIEWS=$(CURDIR)/$(READBACK_BAD)/views READBACK_MODES=func READBACK_CORNERS=slow_1p08V_125C,\
+	  $(READBACK_BAD)/check_timing.log)
+	$(call expect_failure,$(call HANDOFF_CHECK,handoff_readback_bad) handoff-readback-gds \
+	  READBACK_VIEWS=$(CURDIR)/$(READBACK_BAD)/views,$(READBACK_BAD)/check_gds.log)
