@@ -31,7 +31,8 @@ SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 FINAL_OF = build/flow/results/ihp-sg13g2/queich_usbl/$(1)/6_final.gds
 ROUND_CHECKS ?= parasitics
 
-signoff: signoff-run own-checks
+# the hand-off views of the signed-off layout come last, read back among the own checks
+signoff: signoff-run own-checks handoff
 
 # a judged round may fail; the next round needs only its parasitics
 build/signoff/%/report.json: build/flow/results/ihp-sg13g2/queich_usbl/%/6_final.gds

@@ -6,10 +6,11 @@ CHECK_OPENROAD = timeout 600 openroad -exit -no_init -threads 2
         hold-share hold-share-fails accumulator-loop accumulator-loop-synth accumulator-loop-fails \
         wire-layers wire-layers-fails floorplan-final floorplan-final-fails macro-clock-lead macro-clock-lead-fails
 
-own-checks: scan-shift reset-xcheck hold-share accumulator-loop wire-layers floorplan-final macro-clock-lead
+own-checks: scan-shift reset-xcheck hold-share accumulator-loop wire-layers floorplan-final macro-clock-lead \
+            handoff-readback
 
 own-checks-fails: scan-shift-fails reset-xcheck-fails hold-share-fails accumulator-loop-fails wire-layers-fails \
-                  floorplan-final-fails macro-clock-lead-fails
+                  floorplan-final-fails macro-clock-lead-fails handoff-readback-fails
 
 # a fails target passes only when its check fails on a broken copy of the current input
 define expect_failure
