@@ -132,3 +132,8 @@ from = ["u_core.g_rx[*].u_rx.sample"]
 to = ["u_core.u_capture.g_line[*].sample_q"]
 modes = ["capture"]
 reason = "test_mode holds the line clock gates open, so the held samples load on every clk pulse. The tester drives both clock pads, and the pattern sets the order of their edges."
+
+# power over the decode of the workload's burst, with every lane busy and TDM streaming
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"

@@ -33,6 +33,10 @@
     // down windows that the detector watch saw close
     int          windows_seen = 0;
 
+    // first poll that found DECODE, and the first irq of the case
+    realtime     decode_seen_at = -1.0;
+    realtime     first_irq_at = -1.0;
+
     function automatic bit file_exists(input string path);
         int fd;
         fd = $fopen(path, "r");
@@ -135,6 +139,8 @@
             wait (irq === 1'b1 || !reader_on);
             if (!reader_on)
                 break;
+            if (first_irq_at < 0.0)
+                first_irq_at = $realtime;
             drain_fifo(1);
         end
         reader_busy = 0;
@@ -165,6 +171,7 @@
         int          frames_low;
         int          frames_high;
         windows_seen = 0;
+        decode_seen_at = -1.0;
         previous = STATE_IDLE;
         last_poll = -1;
         entered = -1;
@@ -196,6 +203,8 @@
                                     frames_low, frames_high, entered, window_steps));
                     windows_seen++;
                 end
+                if (state == STATE_DECODE && decode_seen_at < 0.0)
+                    decode_seen_at = $realtime;
                 if (previous == STATE_DECODE && last_poll == frame - 1)
                     check(state == STATE_SEARCH, $sformatf("DECODE left for state %0d at frame %0d", state, frame));
                 previous = state;
@@ -239,6 +248,7 @@
         logic [31:0] detect;
         int          window_steps;
         records_read = 0;
+        first_irq_at = -1.0;
         reader_on = 1;
         reg_read(REG_DETECT, detect);
         window_steps = 384 + int'(detect[15:8]) - (detect[7:0] == 0 ? 1 : int'(detect[7:0]));

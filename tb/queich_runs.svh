@@ -48,6 +48,13 @@
         case_stream(case_frame_count / 3, 1);
         $display("FIGURE corr_cycles %0d", corr_cycles_seen);
         $display("FIGURE steer_cycles %0d", steer_cycles_seen);
+
+        // power window: the burst in DECODE, with every lane correlating and TDM streaming. The
+        // record reaches irq a few cycles after the equalizer's done, so the window ends a frame before.
+        if (decode_seen_at > 0.0 && first_irq_at - FRAME_NS > decode_seen_at) begin
+            $display("FIGURE power_from_ns %0d", longint'($ceil(decode_seen_at)));
+            $display("FIGURE power_to_ns %0d", longint'($floor(first_irq_at - FRAME_NS)));
+        end
     endtask
 
     // while search is off the detector stays idle and nothing reaches the FIFO
