@@ -12,6 +12,32 @@ set block [top_block]
 set snapshot [snapshot_layout]
 set before_cells [lindex $snapshot 0]
 
+# Rows of single-load rebuffer cells that an earlier repair strung on a path and then gave up on go first: the
+# base's global-route repair left 14 in a row before the beamformer's product_q[7] at -0.91 ns.
+proc single_rebuffer_load { net } {
+  set loads [lsearch -all -inline -not -exact [$net getITerms] [$net getFirstOutput]]
+  return [expr {[llength $loads] == 1 && [string match *rebuffer* [[[lindex $loads 0] getInst] getName]]}]
+}
+set strung {}
+foreach inst [$block getInsts] {
+  if {![string match *rebuffer* [$inst getName]] || [$inst isDoNotTouch]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set driver [$input getFirstOutput]
+  set after_rebuffer [expr {$driver ne "NULL" && [string match *rebuffer* [[$driver getInst] getName]]
+                            && [llength [$input getITerms]] == 2}]
+  if {$after_rebuffer || ($output ne "NULL" && [single_rebuffer_load $output])} {
+    lappend strung [$inst getName]
+  }
+}
+if {[llength $strung]} {
+  remove_buffers {*}$strung
+}
+puts "FLOW-ECO [llength $strung] strung rebuffer cells removed"
+slack_line unstrung
+
 # slew, capacitance, setup and hold with margins over the sign-off figures
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_last_gasp
