@@ -13,6 +13,12 @@ slack_line $mode
 
 # Hold in the test mode with the functional margin. Inputs change at the clock pad's edge in shift and capture
 # while the tree delays the clocks, so the pads and the crossings that capture times need delay of their own.
+# earlier delay cells stay open to this repair, which may add to them, and are kept again after it
+foreach inst [[top_block] getInsts] {
+  if {[string match test_hold_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
 set snapshot [snapshot_layout]
 set before [lsort [dict keys [lindex $snapshot 0]]]
 set margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : $::env(HOLD_SLACK_MARGIN)}]
@@ -20,18 +26,19 @@ repair_timing -hold -hold_margin $margin -max_buffer_percent $::env(HOLD_MAX_BUF
 
 # the new delay cells are named for the mode and kept from later setup repair in the flow's constraints
 set added 0
+set prefix test_hold_${mode}[expr {[info exists ::env(ECO_ROUND)] ? "_eco$::env(ECO_ROUND)" : ""}]_
 foreach inst [[top_block] getInsts] {
   if {[lsearch -exact -sorted $before [$inst getName]] < 0} {
-    $inst rename test_hold_${mode}_[incr added]
-    $inst setDoNotTouch 1
+    $inst rename $prefix[incr added]
   }
 }
+hold_test_chains
 puts "FLOW-HOLD $mode $added delay cells"
 
 # only the new cells move
 set locked {}
 foreach inst [[top_block] getInsts] {
-  if {![string match test_hold_${mode}_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![string match $prefix* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
