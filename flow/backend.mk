@@ -143,7 +143,8 @@ $(RESULTS)/5_5_antenna.odb: $(RESULTS)/5_4_eco.odb $(call content,$(SCRIPTS)/ant
 	$(call run_stage,$<,antenna_after_eco)
 
 # The finish stage's global_connect passes over kept cells, which left the test-mode delay cells without supply
-# nets. In the round that is signed off a stage joins them first. Doing it in every round would rebuild them all.
+# nets. In the round that is signed off a stage joins them first, and clears the pad straps' cuts that crowd the
+# grid's own (the power grid stage lays them without looking). Doing it in every round would rebuild them all.
 SUPPLY_JOIN_VARIANTS = eco3
 ifneq ($(filter $(FLOW_VARIANT),$(SUPPLY_JOIN_VARIANTS)),)
 $(RESULTS)/5_6_supply.odb: $(RESULTS)/5_5_antenna.odb $(call content,$(SCRIPTS)/eco_supply.tcl $(COMMON))
