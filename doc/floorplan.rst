@@ -85,9 +85,80 @@ Power grid
 
 A ring of TopMetal1 and TopMetal2, 10 um wide, runs round the core and is fed by the five VDD and five VSS pads. TopMetal1 straps run north to south and TopMetal2 straps east to west, 4 and 6 um wide at a 100 um pitch, and Metal1 rails follow the rows. Over every macro, Metal5 straps 2 um wide at a 20 um pitch cross its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and join TopMetal1 above.
 
-Every core supply pad is strapped to the ring of its net. The pad's core-side bus pins lie 140 to 178 um into the pad, VDD on TopMetal1 and TopMetal2 and VSS, nearer the core, on TopMetal1 alone. A VDD pad's strap therefore runs on TopMetal2 and a VSS pad's must cross the outer VDD ring on the layer that ring does not use: TopMetal1 on the north and south edges and TopMetal2, from a TopVia2 array on the bus, on the west and east edges. Where a strap and the ring differ in layer, a TopVia2 array at a 2 um pitch joins them. Straps are 28 um wide, under the 30 um at which the kit asks for slits, and keep 5 um from other nets' top-metal lines. The width comes from the grid's budget of 125 mA shared by five pads, doubled for an uneven share: 50 mA per pad gives under 2 mA/um and about 2 mV along a 50 um strap, and the 65 to 196 cuts of each array carry 10 mA each.
+Every core supply pad is strapped to the ring of its net. The pad's core-side bus pins lie 140 to 178 um into the pad, VDD on TopMetal1 and TopMetal2 and VSS, nearer the core, on TopMetal1 alone. A VDD pad's strap therefore runs on TopMetal2 and a VSS pad's must cross the outer VDD ring on the layer that ring does not use: TopMetal1 on the north and south edges and TopMetal2, from a TopVia2 array on the bus, on the west and east edges. Where a strap and the ring differ in layer, a TopVia2 array at a 2 um pitch joins them. Where a core strap of the same net already meets the ring under the pad strap, the grid's own array is there, and the signed-off round's supply stage removes every strap cut closer than the TopVia2 space to it. The same stage widens a strap that stops closer than the TopMetal1 space to a core strap of its net, so that the two merge. Straps are 28 um wide, under the 30 um at which the kit asks for slits, and keep 5 um from other nets' top-metal lines. The width comes from the grid's budget of 125 mA shared by five pads, doubled for an uneven share: 50 mA per pad gives under 2 mA/um and about 2 mV along a 50 um strap, and the 40 to 112 cuts left on each strap carry 10 mA each.
 
 The strap pitch comes from the drop budget of 1.6% of 1.2 V, 19 mV on each rail. A current I spread over the core and fed from the ring drops about 0.074 I Rs at the centre, where Rs is the strap sheet resistance times pitch over width. An assumed 0.15 W (125 mA, 86 mW of it in the nine macros) and TopMetal1 at 4 um every 100 um give 0.53 ohm per square and about 5 mV, which leaves the rest for the ring, the rails and the macro straps.
+
+The straps share the current more evenly between the edges. The sign-off ``ir`` check's current files, summed over the grid segments that leave each pad's feed box (``scripts/pad_currents.py``), give the current below. On ``eco4`` (run final_2) the north and south pads reached the ring only through the pad ring's supply bus, and its figures are at the whole workload run's power, so only the shares compare.
+
+.. list-table:: Current into the core grid per pad, run padcut, sign-off ``ir`` check
+   :header-rows: 1
+
+   * - Pad
+     - Net
+     - Current on ``eco3`` (mA)
+     - Share
+     - On ``eco4`` (mA, share)
+   * - 11 (west)
+     - VDD
+     - 8.33
+     - 19.1%
+     - 10.64 (26.7%)
+   * - 13 (south)
+     - VDD
+     - 5.92
+     - 13.5%
+     - 3.23 (8.1%)
+   * - 31 (east)
+     - VDD
+     - 7.39
+     - 16.9%
+     - 8.57 (21.5%)
+   * - 33 (east)
+     - VDD
+     - 8.21
+     - 18.8%
+     - 10.50 (26.4%)
+   * - 48 (north)
+     - VDD
+     - 13.86
+     - 31.7%
+     - 6.86 (17.2%)
+   * - all five
+     - VDD
+     - 43.72
+     - 100%
+     - 39.80
+   * - 10 (west)
+     - VSS
+     - 9.89
+     - 22.6%
+     - 13.12 (33.0%)
+   * - 14 (south)
+     - VSS
+     - 7.17
+     - 16.4%
+     - 3.22 (8.1%)
+   * - 32 (east)
+     - VSS
+     - 6.63
+     - 15.2%
+     - 7.82 (19.6%)
+   * - 34 (east)
+     - VSS
+     - 8.95
+     - 20.5%
+     - 10.99 (27.6%)
+   * - 45 (north)
+     - VSS
+     - 11.07
+     - 25.3%
+     - 4.66 (11.7%)
+   * - all five
+     - VSS
+     - 43.72
+     - 100%
+     - 39.81
 
 Clock trees
 -----------

@@ -1,9 +1,9 @@
 Queich-USBL integration
 =======================
 
-Queich-USBL is delivered as one flat die of 2,822 x 2,822 um in IHP SG13G2, with 51 wire-bond pads (33 signal, 10 core supply and 8 I/O supply pads), a seal ring and fill. The pad order, bond-pad centres and pin states are given in the pinout document, and scan and BIST in the test document. Figures below come from the layout ``eco4`` and its sign-off run (run final_2) unless another run is named.
+Queich-USBL is delivered as one flat die of 2,822 x 2,822 um in IHP SG13G2, with 51 wire-bond pads (33 signal, 10 core supply and 8 I/O supply pads), a seal ring and fill. The pad order, bond-pad centres and pin states are given in the pinout document, and scan and BIST in the test document. Figures below come from the layout ``eco3`` and its sign-off run (run padcut) unless another run is named.
 
-The chip is not signed off: the sign-off run on ``eco4`` ends in SIGNOFF OPEN, with 27 checks passing and two checks open on items that the sign-off command counts itself (see Open items).
+The chip is not signed off. The sign-off run on ``eco3`` (run padcut) ends in SIGNOFF OPEN: 26 checks pass, among them ``slack``, ``drc`` with density, ``lvs``, ``power``, ``ir``, ``grid`` and ``gatesim``, and ``electrical`` and ``routing`` are open only on the two items that the sign-off command counts itself (see Open items). The run wrote its figures with ``--record``, so its ``record`` check compared nothing, and ``lock`` compared nothing because the locked limits lay outside the clone that it used. ``signoff run --release`` on the same layout (run release) failed on exactly those two items and on ``record``.
 
 Supplies
 --------
@@ -32,7 +32,78 @@ Supplies
      - 0 V
      - pad ring ground
 
-Every edge has at least one pad of each net. The core grid is a TopMetal1 and TopMetal2 ring round the core with straps across it, as the floorplan document's power grid section describes. On ``eco4`` only the west and east core supply pads are strapped to the core ring, and the north and south pads reach it through the pad ring's supply bus alone. The IR figures below assume that all five VDD and all five VSS pads are bonded.
+Every edge has at least one pad of each net. The core grid is a TopMetal1 and TopMetal2 ring round the core with straps across it, as the floorplan document's power grid section describes. Every core supply pad is strapped to the ring of its net, so all ten feed the core grid directly. The IR figures below assume that all five VDD and all five VSS pads are bonded.
+
+The current that enters the core grid at each pad is summed from the sign-off ``ir`` check's current files over the grid segments that leave the pad's feed box (``scripts/pad_currents.py`` with the final DEF). The table gives the figures of ``eco4`` (run final_2) beside those of ``eco3``. On ``eco4`` the north and south pads were not strapped to the ring, and its figures are at the whole workload run's power (47.8 mW) rather than the window's, so only the shares compare.
+
+.. list-table:: Current into the core grid per pad, run padcut, sign-off ``ir`` check
+   :header-rows: 1
+
+   * - Pad
+     - Net
+     - Current on ``eco3`` (mA)
+     - Share
+     - On ``eco4`` (mA, share)
+   * - 11 (west)
+     - VDD
+     - 8.33
+     - 19.1%
+     - 10.64 (26.7%)
+   * - 13 (south)
+     - VDD
+     - 5.92
+     - 13.5%
+     - 3.23 (8.1%)
+   * - 31 (east)
+     - VDD
+     - 7.39
+     - 16.9%
+     - 8.57 (21.5%)
+   * - 33 (east)
+     - VDD
+     - 8.21
+     - 18.8%
+     - 10.50 (26.4%)
+   * - 48 (north)
+     - VDD
+     - 13.86
+     - 31.7%
+     - 6.86 (17.2%)
+   * - all five
+     - VDD
+     - 43.72
+     - 100%
+     - 39.80
+   * - 10 (west)
+     - VSS
+     - 9.89
+     - 22.6%
+     - 13.12 (33.0%)
+   * - 14 (south)
+     - VSS
+     - 7.17
+     - 16.4%
+     - 3.22 (8.1%)
+   * - 32 (east)
+     - VSS
+     - 6.63
+     - 15.2%
+     - 7.82 (19.6%)
+   * - 34 (east)
+     - VSS
+     - 8.95
+     - 20.5%
+     - 10.99 (27.6%)
+   * - 45 (north)
+     - VSS
+     - 11.07
+     - 25.3%
+     - 4.66 (11.7%)
+   * - all five
+     - VSS
+     - 43.72
+     - 100%
+     - 39.81
 
 Power
 -----
@@ -43,17 +114,17 @@ Power
    * - Figure
      - Value
      - Run
-   * - power at the workload, whole run
+   * - power at the workload, over its measurement window
+     - 52.55 mW (38.47 mW internal, 14.06 mW switching, 0.02 mW leakage; 18.55 mW in the clock trees, 8.41 mW in the macros)
+     - sign-off run padcut, ``power``: the bench's ``workload`` run with ``clk`` at 8.333 ns, typical corner, ``func``, averaged from 18,840,738 to 25,582,210 ns of the run (6.74 ms)
+   * - the whole ``workload`` run on ``eco4``
      - 47.8 mW (35.4 mW internal, 12.4 mW switching, 0.02 mW leakage; 17.9 mW in the clock trees, 7.1 mW in the macros)
-     - sign-off run on ``eco4`` (run final_2), ``power``: the bench's ``workload`` run, 26.17 ms with ``clk`` at 8.333 ns, typical corner, ``func``
-   * - power at the workload, over a measurement window
-     - **TO BE UPDATED** (being measured again over a window of the workload)
-     - to be named with the figure
-   * - static IR drop at the workload's power
-     - 0.45% on VDD (5.35 mV), 0.35% on VSS (4.2 mV); limit 1.6%
-     - sign-off run on ``eco4`` (run final_2), ``ir``
+     - sign-off run on ``eco4`` (run final_2), ``power``, 26.17 ms
+   * - static IR drop at the window's power
+     - 0.34% on VDD (4.13 mV), 0.28% on VSS (3.32 mV); limit 1.6%
+     - sign-off run padcut, ``ir``
 
-The workload is the sustained preamble search: every lane busy, TDM streaming on all four lines and the equalizer decoding. At 1.2 V the whole-run figure is about 40 mA on VDD. The IR analysis leaves the pads' own current out and does not analyse IOVDD and IOVSS. The specification's IR limit is 2% at 1.25 times the workload's power, which is 1.6% at the workload's power.
+The workload is the sustained preamble search. Its measurement window is the decode of the burst in which every lane correlates, TDM streams on all four lines and the equalizer runs, and the ``workload`` run prints it as ``power_from_ns`` and ``power_to_ns``. The sign-off ``power`` check averages only that window. At 1.2 V the window's figure is about 44 mA on VDD. The IR analysis leaves the pads' own current out and does not analyse IOVDD and IOVSS. The specification's IR limit is 2% at 1.25 times the workload's power, which is 1.6% at the workload's power.
 
 Clocks and resets
 -----------------
@@ -138,7 +209,7 @@ Timing assumes that every input is driven by the kit's ``sg13g2_buf_4`` and that
 
 The SPI protocol, including the rule that ``spi_miso`` advances on the rising edge of ``spi_sclk`` and the 80 ns lead of ``spi_cs_n``, is given in the interface specification. Scan pins are timed only in test mode, with 22 ns at 50 ns, and in operation the board must tie ``test_mode``, ``scan_en`` and ``scan_in[5:0]`` low. ``spi_miso`` and ``jtag_tdo`` are tri-state and need a pull-up on the board.
 
-The worst output setup slack in ``func`` at the slow corner is +2.818 ns, on ``spi_miso``.
+The worst output setup slack in ``func`` at the slow corner is +2.795 ns, on ``spi_miso``, and the worst output hold slack +1.396 ns at the fast corner, on ``jtag_tdo`` (run padcut, ``slack``).
 
 Keep-out corner
 ---------------
@@ -148,25 +219,27 @@ The core's north-east corner, 350 um on a side, must stay empty on every drawn l
 .. list-table::
    :header-rows: 1
 
-   * - Layers
-     - State on ``eco4``
+   * - Check
+     - State on ``eco3``
      - Run
-   * - cells, signal wires, vias, power straps
-     - none in the corner
-     - ``make floorplan-final`` on ``eco4``
-   * - every drawn layer of the final GDS, fill included
-     - to be confirmed by the final GDS check
-     - not yet run; the fill of ``eco4`` covers the corner (see Open items)
+   * - every drawn layer of the final GDS, cells, wires, straps and fill included
+     - empty on every layer but the kit's no-fill markers
+     - ``make floorplan-final`` (``scripts/keepout_gds.py``) on the final GDS of ``eco3``, run padcut: PASS, nothing drawn in the corner, the 9 no-fill markers over it (66 layers read)
+   * - density rules with the corner empty
+     - no DRC marker with the kit's deck (863 rules) and its density deck
+     - sign-off run padcut, ``drc``
+
+The GDS stage marks the corner on the kit's nine no-fill layers (datatype 23 of Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2). The kit's filler honours them and the own fill steps subtract them, so the markers are the only shapes in the corner. They must stay in the GDS until the foundry's test program has placed its structures.
 
 Seal ring and fill
 ------------------
 
-The GDS stage draws the kit's seal ring round the die and then fills it in four steps: Activ and GatPoly tiles, Metal1 bars between the rails of filler cells, the kit's own metal and top-metal fill, and Metal2 to Metal5 bars in the 400 um tiles that are still under 32%. The floorplan document's fill section gives the rules and sizes. The sign-off run on ``eco4`` found no DRC marker with the kit's deck and its density deck, and LVS is clean.
+The GDS stage draws the kit's seal ring round the die and then fills it in four steps: Activ and GatPoly tiles, Metal1 bars between the rails of filler cells, the kit's own metal and top-metal fill, and Metal2 to Metal5 bars in the 400 um tiles that are still under 32%. The floorplan document's fill section gives the rules and sizes. LVS of ``eco3`` is clean, and the kit's deck and its density deck find no DRC marker (run padcut, ``lvs`` and ``drc``). Run clean's GDS, before the pad straps' cuts were repaired, had 859 markers (see Open items).
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views in ``build/handoff`` with no option. It takes the variant and stage from the ``[vars]`` table of the sign-off configuration (``eco4`` and ``6_final`` for the views described here), and the parasitics from that configuration's sign-off run in ``build/signoff/queich_usbl``. It first checks that the final database and GDS are byte for byte the files that the sign-off run judged (their SHA-256 in the run's report), writes them to ``SOURCE``, and stops otherwise. The views are not committed.
+``make handoff`` builds the views in ``build/handoff`` with no option. It takes the variant and stage from the ``[vars]`` table of the sign-off configuration (``eco3`` and ``6_final`` for the views described here), and the parasitics from that configuration's sign-off run in ``build/signoff/queich_usbl``. It first checks that the final database and GDS are byte for byte the files that the sign-off run judged (their SHA-256 in the run's report), writes them to ``SOURCE``, and stops otherwise. The views are not committed.
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +263,9 @@ Hand-off views
 
 ``make handoff-readback`` reads the views back. For each mode and corner an openroad session reads the kit's LEF and the corner's Liberty, the netlist, the corner's SPEF and the mode's SDC, reports the worst setup and hold slack, and fails when either is more than 10 ps from the sign-off run's figure of that mode and corner. The same session reads the abstract and the timing model and fails unless the abstract is the die's size and both have exactly the netlist's ports. KLayout then reads the GDS and fails unless ``queich_usbl`` is its only top cell and spans the die from the origin. ``make handoff-readback-fails`` must see both fail: the timing on the fast corner's SPEF given as the slow one's, and the GDS check on the kit's replica SRAM in place of the chip.
 
-.. list-table:: ``make handoff-readback`` on ``eco4``: worst slack in ns, read back (sign-off run final_2 the same in every case)
+``make handoff-readback`` on the views of ``eco3`` (run padcut) read back the sign-off run's worst setup and hold slack in every mode and corner with no difference at 0.1 ps:
+
+.. list-table:: ``make handoff-readback`` on ``eco3``: worst slack in ns, read back (sign-off run padcut the same in every case)
    :header-rows: 1
 
    * - Mode
@@ -201,59 +276,59 @@ Hand-off views
      - Setup, fast
      - Hold, fast
    * - ``func``
-     - +0.0754
-     - +0.1311
-     - +3.1573
-     - +0.1018
-     - +3.6201
-     - +0.1004
+     - +0.1270
+     - +0.1191
+     - +3.1291
+     - +0.1005
+     - +3.6011
+     - +0.0924
    * - ``bist``
-     - +0.0754
-     - +0.1311
-     - +3.1573
-     - +0.1018
-     - +3.6201
-     - +0.1004
+     - +0.1270
+     - +0.1191
+     - +3.1291
+     - +0.1005
+     - +3.6011
+     - +0.0924
    * - ``shift``
-     - +16.6261
-     - +0.0913
-     - +20.9285
-     - +0.0225
-     - +23.1774
-     - +0.0041
+     - +16.9789
+     - +0.1191
+     - +21.1841
+     - +0.1005
+     - +23.3012
+     - +0.0923
    * - ``capture``
-     - +4.8019
-     - +0.0913
-     - +6.1586
-     - +0.0225
-     - +6.9128
-     - +0.0041
+     - +2.9673
+     - +0.1191
+     - +5.0125
+     - +0.1005
+     - +6.1434
+     - +0.0924
 
-Every difference from the sign-off figures is under 0.1 ps. The GDS read back with the single top cell ``queich_usbl``, 2,822.000 x 2,822.000 um from the origin, 337 cells and 57 layers. In ``make handoff-readback-fails`` the slow corner read on the fast SPEF gave setup +0.6747 ns and hold +0.2611 ns in ``func`` and failed, and the GDS check failed on the top cell ``RM_IHPSG13_1P_512x16_c2_bm_bist``.
+The GDS read back with the single top cell ``queich_usbl``, 2,822.000 x 2,822.000 um from the origin, 338 cells and 66 layers. ``make handoff-readback-fails`` was not run on these views (it failed as it must on ``eco4``'s).
 
 ``make pinout`` writes the pinout document from the same database, and ``make scan-chains`` lists the chain segments that the test document gives.
 
 Open items
 ----------
 
+The sign-off configuration's pending list gives the reasons of the first two items. The others are figures off the plan's targets and steps not yet taken.
+
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - keep-out corner covered by fill
-     - the Activ, GatPoly and metal fill of ``eco4`` covers the 350 um corner, while cells, wires and straps are out of it; whether the density rules pass with the corner empty has not been tried
    * - tri-state pads' load (``spi_miso``, ``jtag_tdo``), counted by the sign-off command
      - 10.35, 10.33 and 10.32 pF (the board's 10 pF plus the pad pin's own 0.345, 0.33 and 0.32 pF) against the pad's table range of 10, 10 and 10.08 pF at the slow, typical and fast corners; the constraints use exactly the specification's 10 pF
    * - top routing layer, counted by the sign-off command
-     - the 33 signal pads' bond openings and pad pins, drawn by the kit on TopMetal2, count as signal routing above Metal5; the router's own 956,406 segments stay on Metal2 to Metal5 (``make wire-layers``)
-   * - north and south core supply pads
-     - not strapped to the core ring on ``eco4``; IR drop passes without them
+     - the 33 signal pads' bond openings and pad pins, drawn by the kit on TopMetal2, count as signal routing above Metal5; the router's own segments stay on Metal2 to Metal5 (956,168 segments on ``eco3``, ``make wire-layers``)
+   * - pad-strap cuts
+     - removed by a stage of the signed-off round rather than at their cause in the power grid stage; run clean's GDS had 859 DRC markers from them
    * - cell count
-     - 58,158 placed cells against the plan's 31,000, about 88% over, within the 62,000 ceiling
-   * - hold margin in test mode
-     - +0.004 ns worst (``shift`` and ``capture``, fast corner, ``spi_sclk`` into its synchronizer)
+     - 58,087 placed cells with ``LANES`` = 3 against the plan's estimate of 31,000, within the 62,000 ceiling
    * - bench time
-     - 90 s over seven runs against 40 s
+     - 100 to 111 s over seven runs inside the sign-off runs against 40 s
    * - mutants
-     - 27 of 30 caught over all modules (run function_tb), 17 of 20 in control logic
+     - 27 of 30 caught over all modules, 17 of 20 in control logic (run padcut)
+   * - release
+     - the release's own ``make signoff`` from a clean checkout of the release commit has not been run, and no tag is set

@@ -1,7 +1,7 @@
 Queich-USBL test
 ================
 
-The logic of Queich-USBL is tested by full scan in six chains, and the nine SRAM macros by a March C- memory BIST that a tester starts and reads through an IEEE 1149.1 TAP. Both run from the chip's pins alone. Scan needs ``test_mode`` high, BIST runs in the functional setting with ``test_mode`` low. Chain lengths, segments and simulation results below are those of the layout ``eco4``.
+The logic of Queich-USBL is tested by full scan in six chains, and the nine SRAM macros by a March C- memory BIST that a tester starts and reads through an IEEE 1149.1 TAP. Both run from the chip's pins alone. Scan needs ``test_mode`` high, BIST runs in the functional setting with ``test_mode`` low. Chain lengths, segments and simulation results below are those of the layout ``eco3`` unless another layout is named.
 
 Test pins
 ---------
@@ -51,7 +51,7 @@ In shift and in capture the tester drives all three clock pads, ``clk``, ``tdm_b
 Chains
 ~~~~~~
 
-Lengths, lockup latches and segments were traced in the netlist of the ``eco4`` final database by ``scripts/scan_chains.py`` (``make scan-chains``), in shift order from ``scan_in`` to ``scan_out``. Every flop is clocked on the rising edge of its clock. No chain inverts.
+Lengths, lockup latches and segments were traced in the netlist of the ``eco3`` final database by ``scripts/scan_chains.py`` (``make scan-chains``), in shift order from ``scan_in`` to ``scan_out``. Every flop is clocked on the rising edge of its clock. No chain inverts.
 
 .. list-table::
    :header-rows: 1
@@ -142,20 +142,20 @@ The ``shift`` and ``capture`` constraints give every pin the same 22 ns budget, 
      -
      - 28 to 50 ns
 
-The sign-off run on ``eco4`` (run final_2) meets these budgets with 5% OCV and the clock uncertainties of every mode:
+The sign-off run on ``eco3`` (run padcut) meets these budgets with 5% OCV and the clock uncertainties of every mode. The hold figures come from the flow's own hold repair in both test modes, where ``eco4`` (run final_2) had +0.004 ns through delay chains sized by hand.
 
-.. list-table::
+.. list-table:: Sign-off run on ``eco3`` (run padcut)
    :header-rows: 1
 
    * - Mode
      - Worst setup slack (slow corner)
      - Worst hold slack (fast corner)
    * - ``shift``
-     - +16.626 ns (``scan_out[3]``)
-     - +0.004 ns (``spi_sclk`` into its synchronizer)
+     - +16.979 ns (``scan_out[5]``)
+     - +0.092 ns (BIST address into bank 3's macro)
    * - ``capture``
-     - +4.802 ns (TDM slot number into the capture)
-     - +0.004 ns (``spi_sclk`` into its synchronizer)
+     - +2.967 ns (TDM slot number into the capture)
+     - +0.092 ns (BIST address into bank 3's macro)
 
 Resets and clocks in test mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -183,8 +183,8 @@ Scan shift simulation
 
    * - Run
      - Result
-   * - ``make scan-shift`` on ``eco4`` (``6_final.odb``)
-     - PASS: six chains of 1,372 to 1,373 flops, 8,235 scan flops, 3 lockup latches, every chain's strobes match after its own length, 2,815 shift cycles, 89 s
+   * - ``make scan-shift`` on the final database of ``eco3`` (run padcut)
+     - PASS: six chains of 1,372 to 1,373 flops, 8,235 scan flops, every chain's strobes match after its own length, 2,815 shift cycles, 93 s
 
 Memory BIST
 -----------
@@ -306,12 +306,12 @@ BIST results
      - Netlist
      - Result
      - ``bist_cycles``
-   * - sign-off run on ``eco4`` (run final_2), ``bench``
+   * - sign-off run padcut, ``bench``
      - RTL
-     - pass
+     - pass, 88 checks and 0 failed
      - 5,208
    * - same run, ``gatesim``, run ``bist`` from four starts
-     - final netlist of ``eco4``
+     - final netlist of ``eco3``
      - pass, 88 checks and 0 failed in each; fail flags 0 on all nine macros
      - 5,208 (seed 1, flops at ones), 5,209 (seeds 2 and 3)
    * - same run, ``gatesim``, run ``bist`` from four starts
