@@ -125,7 +125,7 @@ The plan was reviewed from the requirements and the plan alone, by working concr
    * - N9
      - The core ring is joined to supply pads only on the west and east edges, and there through the buses of the I/O fillers. The north and south supply pads feed it only through the I/O ring's supply bus, 400 to 770 um from the nearest strap, so the grid is fed from three pads of each net where the specification asks for five with one on every edge. On the first full pass the south pads carried 8% of their net's current and the west and east pads up to 33%.
      - serious
-     - Every core supply pad, found by its master, gets a strap from its core-side bus pin to the ring of its net, sized for twice its share of the grid's current budget (``flow/scripts/pdn.tcl``). The floorplan check fails on a supply pad with no strap to its ring. The straps' cuts that crowd the grid's own arrays are removed in the signed-off round (``flow/scripts/eco_supply.tcl``).
+     - Every core supply pad, found by its master, gets a strap from its core-side bus pin to the ring of its net, sized for twice its share of the grid's current budget (``flow/scripts/pdn.tcl``). The floorplan check fails on a supply pad with no strap to its ring. The power grid stage lays no strap cut within the TopVia2 space of the grid's own arrays or of another cut, and widens a strap that stops closer than the TopMetal1 space to a stripe of its net until the two meet.
      - the floorplan check and its failing twin; the sign-off IR check with the current of each pad; the sign-off DRC check
    * - N10
      - The congestion summary counted only the channels, the spine and the north band, so 1,829 of 2,149 markers of the first spine placement (in the pad ring) and 131 over the columns went unreported.

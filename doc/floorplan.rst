@@ -85,7 +85,7 @@ Power grid
 
 A ring of TopMetal1 and TopMetal2, 10 um wide, runs round the core and is fed by the five VDD and five VSS pads. TopMetal1 straps run north to south and TopMetal2 straps east to west, 4 and 6 um wide at a 100 um pitch, and Metal1 rails follow the rows. Over every macro, Metal5 straps 2 um wide at a 20 um pitch cross its Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins and join TopMetal1 above.
 
-Every core supply pad is strapped to the ring of its net. The pad's core-side bus pins lie 140 to 178 um into the pad, VDD on TopMetal1 and TopMetal2 and VSS, nearer the core, on TopMetal1 alone. A VDD pad's strap therefore runs on TopMetal2 and a VSS pad's must cross the outer VDD ring on the layer that ring does not use: TopMetal1 on the north and south edges and TopMetal2, from a TopVia2 array on the bus, on the west and east edges. Where a strap and the ring differ in layer, a TopVia2 array at a 2 um pitch joins them. Where a core strap of the same net already meets the ring under the pad strap, the grid's own array is there, and the signed-off round's supply stage removes every strap cut closer than the TopVia2 space to it. The same stage widens a strap that stops closer than the TopMetal1 space to a core strap of its net, so that the two merge. Straps are 28 um wide, under the 30 um at which the kit asks for slits, and keep 5 um from other nets' top-metal lines. The width comes from the grid's budget of 125 mA shared by five pads, doubled for an uneven share: 50 mA per pad gives under 2 mA/um and about 2 mV along a 50 um strap, and the 40 to 112 cuts left on each strap carry 10 mA each.
+Every core supply pad is strapped to the ring of its net. The pad's core-side bus pins lie 140 to 178 um into the pad, VDD on TopMetal1 and TopMetal2 and VSS, nearer the core, on TopMetal1 alone. A VDD pad's strap therefore runs on TopMetal2 and a VSS pad's must cross the outer VDD ring on the layer that ring does not use: TopMetal1 on the north and south edges and TopMetal2, from a TopVia2 array on the bus, on the west and east edges. Where a strap and the ring differ in layer, a TopVia2 array at a 2 um pitch joins them. Where a core strap of the same net already meets the ring under the pad strap, the grid's own array is there, and the power grid stage leaves out every strap cut that would come closer than the TopVia2 space to it or to a cut already laid (302 of 923 places on this floorplan). The same stage widens a strap that would stop closer than the TopMetal1 space to a stripe of its net, so that the two merge (the south VSS strap, 578.58 to 578.16 um). Straps are 28 um wide, under the 30 um at which the kit asks for slits, and keep 5 um from other nets' top-metal lines. The width comes from the grid's budget of 125 mA shared by five pads, doubled for an uneven share: 50 mA per pad gives under 2 mA/um and about 2 mV along a 50 um strap, and the 40 to 112 cuts left on each strap carry 10 mA each.
 
 The strap pitch comes from the drop budget of 1.6% of 1.2 V, 19 mV on each rail. A current I spread over the core and fed from the ring drops about 0.074 I Rs at the centre, where Rs is the strap sheet resistance times pitch over width. An assumed 0.15 W (125 mA, 86 mW of it in the nine macros) and TopMetal1 at 4 um every 100 um give 0.53 ohm per square and about 5 mV, which leaves the rest for the ring, the rails and the macro straps.
 

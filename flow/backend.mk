@@ -142,20 +142,8 @@ endif
 $(RESULTS)/5_5_antenna.odb: $(RESULTS)/5_4_eco.odb $(call content,$(SCRIPTS)/antenna_after_eco.tcl $(SCRIPTS)/antenna.tcl $(COMMON))
 	$(call run_stage,$<,antenna_after_eco)
 
-# The finish stage's global_connect passes over kept cells, which left the test-mode delay cells without supply
-# nets. In the round that is signed off a stage joins them first, and clears the pad straps' cuts that crowd the
-# grid's own (the power grid stage lays them without looking). Doing it in every round would rebuild them all.
-SUPPLY_JOIN_VARIANTS = eco3
-ifneq ($(filter $(FLOW_VARIANT),$(SUPPLY_JOIN_VARIANTS)),)
-$(RESULTS)/5_6_supply.odb: $(RESULTS)/5_5_antenna.odb $(call content,$(SCRIPTS)/eco_supply.tcl $(COMMON))
-	$(call run_stage,$<,eco_supply)
-
-$(RESULTS)/6_final.odb: $(RESULTS)/5_6_supply.odb $(call content,$(SCRIPTS)/finish.tcl $(COMMON))
-	$(call run_stage,$<,finish)
-else
 $(RESULTS)/6_final.odb: $(RESULTS)/5_5_antenna.odb $(call content,$(SCRIPTS)/finish.tcl $(COMMON))
 	$(call run_stage,$<,finish)
-endif
 
 # GDS from the final DEF and the kit's cell, pad and macro layouts, with seal ring, Activ, GatPoly and Metal1 fill
 # tiles, the kit's metal fill, and Metal2 to Metal5 fill bars between the wires

@@ -6,6 +6,7 @@ filler_placement $::env(FILL_CELLS)
 require_legal "after fill"
 
 global_connect
+require_supply_pins "at the finish"
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net -error_file $::env(REPORTS)/grid_$net.rpt} message]} {
     stage_fail "$net grid: $message"

@@ -28,6 +28,21 @@ proc stage_fail { message } {
   exit 1
 }
 
+# every supply pin of every cell on a net, or the stage fails
+proc require_supply_pins { where } {
+  set loose {}
+  foreach inst [[top_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $loose]} {
+    stage_fail "[llength $loose] supply pins on no net $where: [lrange $loose 0 9]"
+  }
+}
+
 proc top_block {} {
   return [ord::get_db_block]
 }

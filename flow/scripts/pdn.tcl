@@ -56,19 +56,97 @@ proc overlaps { a b } {
   return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
 }
 
+# TopVia2 cuts already in the grid: the grid's own arrays where core straps meet the ring, taken as their
+# whole via boxes, and the pad straps' cuts laid so far. A pad strap's cut keeps the TopVia2 space from all of
+# them, so a strap that crosses a corner of the ring where the grid has arrays gets fewer cuts there.
+set cut_space [[$tech findLayer TopVia2] getSpacing]
+foreach box [$top_via getBoxes] {
+  if {[[$box getTechLayer] getName] eq "TopVia2"} {
+    set cut_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set placed_cuts {}
+foreach net_name {VDD VSS} {
+  foreach swire [[[top_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getBlockVia] eq "NULL"} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {[[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2"} {
+        lappend placed_cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+set grid_cut_count [llength $placed_cuts]
+
 proc add_via_array { swire layer_box } {
-  global top_via pad_via_pitch
+  global top_via pad_via_pitch cut_space cut_box placed_cuts skipped_cuts
   lassign $layer_box x1 y1 x2 y2
+  lassign $cut_box cx1 cy1 cx2 cy2
   set pitch [um $pad_via_pitch]
   set inset [um 1.0]
   set count 0
   for {set x [expr {$x1 + $inset}]} {$x <= $x2 - $inset} {incr x $pitch} {
     for {set y [expr {$y1 + $inset}]} {$y <= $y2 - $inset} {incr y $pitch} {
+      set cut [list [expr {$x + $cx1}] [expr {$y + $cy1}] [expr {$x + $cx2}] [expr {$y + $cy2}]]
+      set reach [list [expr {$x + $cx1 - $cut_space}] [expr {$y + $cy1 - $cut_space}] \
+        [expr {$x + $cx2 + $cut_space}] [expr {$y + $cy2 + $cut_space}]]
+      set clash 0
+      foreach other $placed_cuts {
+        if {[overlaps $reach $other]} {
+          set clash 1
+          break
+        }
+      }
+      if {$clash} {
+        incr skipped_cuts
+        continue
+      }
       odb::dbSBox_create $swire $top_via $x $y STRIPE
+      lappend placed_cuts $cut
       incr count
     }
   }
   return $count
+}
+
+# grid stripes of each supply net on the top layers, for a pad strap that stops short of one
+set grid_stripes {}
+foreach net_name {VDD VSS} {
+  foreach swire [[[top_block] findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] in {TopMetal1 TopMetal2}} {
+        lappend grid_stripes [list $net_name [[$box getTechLayer] getName] \
+          [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+      }
+    }
+  }
+}
+
+# a strap closer to a grid stripe of its net than the layer's space is widened to meet it, so that no notch
+# under the space is left between them
+proc meet_own_stripes { net_name layer rect } {
+  global grid_stripes
+  set space [[[ord::get_db_tech] findLayer $layer] getSpacing]
+  lassign $rect sx1 sy1 sx2 sy2
+  foreach stripe $grid_stripes {
+    lassign $stripe stripe_net stripe_layer other
+    if {$stripe_net ne $net_name || $stripe_layer ne $layer} {
+      continue
+    }
+    lassign $other ox1 oy1 ox2 oy2
+    if {$oy1 < $sy2 && $sy1 < $oy2} {
+      if {$ox2 < $sx1 && $sx1 - $ox2 < $space} { set sx1 $ox2 }
+      if {$ox1 > $sx2 && $ox1 - $sx2 < $space} { set sx2 $ox1 }
+    }
+    if {$ox1 < $sx2 && $sx1 < $ox2} {
+      if {$oy2 < $sy1 && $sy1 - $oy2 < $space} { set sy1 $oy2 }
+      if {$oy1 > $sy2 && $oy1 - $sy2 < $space} { set sy2 $oy1 }
+    }
+  }
+  return [list $sx1 $sy1 $sx2 $sy2]
 }
 
 set core [core_box]
@@ -224,7 +302,9 @@ foreach inst [concat [insts_of_master sg13g2_IOPadVdd] [insts_of_master sg13g2_I
     }
 
     set swire [odb::dbSWire_create $net ROUTED]
-    odb::dbSBox_create $swire [$tech findLayer $layer] {*}$strap STRIPE
+    set drawn [meet_own_stripes [$net getName] $layer $strap]
+    odb::dbSBox_create $swire [$tech findLayer $layer] {*}$drawn STRIPE
+    set skipped_cuts 0
     set cuts 0
     # cuts onto the ring, and onto the bus where the pad has no pin on this layer
     set targets [list [list $ring_layer $ring_rect]]
@@ -241,8 +321,11 @@ foreach inst [concat [insts_of_master sg13g2_IOPadVdd] [insts_of_master sg13g2_I
       incr cuts [add_via_array $swire [list [expr {max($sx1, $tx1)}] [expr {max($sy1, $ty1)}] \
         [expr {min($sx2, $tx2)}] [expr {min($sy2, $ty2)}]]]
     }
-    puts [format "FLOW-PADSTRAP %s %s %s %s width %.1f um cuts %d" [$inst getName] [$net getName] $edge $layer \
-      [dbu $width] $cuts]
+    # the cuts stay where the strap's own width puts them, also where it is widened to its neighbour
+    puts [format "FLOW-PADSTRAP %s %s %s %s width %.1f um cuts %d, %d left out by the TopVia2 space%s" \
+      [$inst getName] [$net getName] $edge $layer [dbu $width] $cuts $skipped_cuts \
+      [expr {$drawn ne $strap ? [format ", widened to x %.2f-%.2f, y %.2f-%.2f um to meet its net's stripe" \
+        {*}[lmap i {0 2 1 3} {dbu [lindex $drawn $i]}]] : ""}]]
     incr made
   }
   if {!$made} {
@@ -255,17 +338,7 @@ if {[llength $pad_straps] != 10} {
 }
 
 # every supply pin on a net, and each core net whole from the pads
-set loose {}
-foreach inst [[top_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-}
-if {[llength $loose]} {
-  stage_fail "[llength $loose] supply pins unconnected: [lrange $loose 0 9]"
-}
+require_supply_pins "after the power grid"
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net -dont_require_terminals -error_file $::env(REPORTS)/grid_$net.rpt} result] || !$result} {
     stage_fail "power grid of $net is not whole: $result"

@@ -32,6 +32,9 @@ foreach inst [[top_block] getInsts] {
     $inst rename $prefix[incr added]
   }
 }
+# global_connect passes over kept cells, so the delay cells join their supply nets here, before they are kept
+global_connect
+require_supply_pins "after $mode hold repair"
 hold_test_chains
 puts "FLOW-HOLD $mode $added delay cells"
 
