@@ -91,7 +91,7 @@ The strap pitch comes from the drop budget of 1.6% of 1.2 V, 19 mV on each rail.
 
 The straps share the current more evenly between the edges. The sign-off ``ir`` check's current files, summed over the grid segments that leave each pad's feed box (``scripts/pad_currents.py``), give the current below. On ``eco4`` (run final_2) the north and south pads reached the ring only through the pad ring's supply bus, and its figures are at the whole workload run's power, so only the shares compare.
 
-.. list-table:: Current into the core grid per pad, run padcut, sign-off ``ir`` check
+.. list-table:: Current into the core grid per pad, run v1.0, sign-off ``ir`` check
    :header-rows: 1
 
    * - Pad

@@ -1,9 +1,9 @@
 Queich-USBL integration
 =======================
 
-Queich-USBL is delivered as one flat die of 2,822 x 2,822 um in IHP SG13G2, with 51 wire-bond pads (33 signal, 10 core supply and 8 I/O supply pads), a seal ring and fill. The pad order, bond-pad centres and pin states are given in the pinout document, and scan and BIST in the test document. Figures below come from the layout ``eco3`` and its sign-off run (run padcut) unless another run is named.
+Queich-USBL is delivered as one flat die of 2,822 x 2,822 um in IHP SG13G2, with 51 wire-bond pads (33 signal, 10 core supply and 8 I/O supply pads), a seal ring and fill. The pad order, bond-pad centres and pin states are given in the pinout document, and scan and BIST in the test document. Figures below come from the layout ``eco3`` of release 1.0 and its sign-off run (run v1.0, ``make signoff`` from a clean checkout of ``2a9a3eb``) unless another run is named.
 
-The chip is not signed off. The sign-off run on ``eco3`` (run padcut) ends in SIGNOFF OPEN: 26 checks pass, among them ``slack``, ``drc`` with density, ``lvs``, ``power``, ``ir``, ``grid`` and ``gatesim``, and ``electrical`` and ``routing`` are open only on the two items that the sign-off command counts itself (see Open items). The run wrote its figures with ``--record``, so its ``record`` check compared nothing, and ``lock`` compared nothing because the locked limits lay outside the clone that it used. ``signoff run --release`` on the same layout (run release) failed on exactly those two items and on ``record``.
+The chip is not signed off. The sign-off run on ``eco3`` (run v1.0) ends in SIGNOFF OPEN: 28 checks pass, among them ``slack``, ``drc`` with density, ``lvs``, ``power``, ``ir``, ``grid``, ``gatesim``, ``lock`` (against the locked limits) and ``record`` (within 2% of the figures in ``runs/signoff.csv``), and ``electrical`` and ``routing`` are open only on the two items that the sign-off command counts itself (see Open items). ``signoff run --release`` on the same layout (run v1.0 release) ended in SIGNOFF FAIL with 28 checks passed, failing only ``routing`` and ``electrical`` on those same two items, which a release run does not accept as open.
 
 Supplies
 --------
@@ -36,7 +36,7 @@ Every edge has at least one pad of each net. The core grid is a TopMetal1 and To
 
 The current that enters the core grid at each pad is summed from the sign-off ``ir`` check's current files over the grid segments that leave the pad's feed box (``scripts/pad_currents.py`` with the final DEF). The table gives the figures of ``eco4`` (run final_2) beside those of ``eco3``. On ``eco4`` the north and south pads were not strapped to the ring, and its figures are at the whole workload run's power (47.8 mW) rather than the window's, so only the shares compare.
 
-.. list-table:: Current into the core grid per pad, run padcut, sign-off ``ir`` check
+.. list-table:: Current into the core grid per pad, run v1.0, sign-off ``ir`` check
    :header-rows: 1
 
    * - Pad
@@ -116,13 +116,13 @@ Power
      - Run
    * - power at the workload, over its measurement window
      - 52.55 mW (38.47 mW internal, 14.06 mW switching, 0.02 mW leakage; 18.55 mW in the clock trees, 8.41 mW in the macros)
-     - sign-off run padcut, ``power``: the bench's ``workload`` run with ``clk`` at 8.333 ns, typical corner, ``func``, averaged from 18,840,738 to 25,582,210 ns of the run (6.74 ms)
+     - sign-off run v1.0, ``power``: the bench's ``workload`` run with ``clk`` at 8.333 ns, typical corner, ``func``, averaged from 18,840,738 to 25,582,210 ns of the run (6.74 ms)
    * - the whole ``workload`` run on ``eco4``
      - 47.8 mW (35.4 mW internal, 12.4 mW switching, 0.02 mW leakage; 17.9 mW in the clock trees, 7.1 mW in the macros)
      - sign-off run on ``eco4`` (run final_2), ``power``, 26.17 ms
    * - static IR drop at the window's power
      - 0.34% on VDD (4.13 mV), 0.28% on VSS (3.32 mV); limit 1.6%
-     - sign-off run padcut, ``ir``
+     - sign-off run v1.0, ``ir``
 
 The workload is the sustained preamble search. Its measurement window is the decode of the burst in which every lane correlates, TDM streams on all four lines and the equalizer runs, and the ``workload`` run prints it as ``power_from_ns`` and ``power_to_ns``. The sign-off ``power`` check averages only that window. At 1.2 V the window's figure is about 44 mA on VDD. The IR analysis leaves the pads' own current out and does not analyse IOVDD and IOVSS. The specification's IR limit is 2% at 1.25 times the workload's power, which is 1.6% at the workload's power.
 
@@ -209,7 +209,7 @@ Timing assumes that every input is driven by the kit's ``sg13g2_buf_4`` and that
 
 The SPI protocol, including the rule that ``spi_miso`` advances on the rising edge of ``spi_sclk`` and the 80 ns lead of ``spi_cs_n``, is given in the interface specification. Scan pins are timed only in test mode, with 22 ns at 50 ns, and in operation the board must tie ``test_mode``, ``scan_en`` and ``scan_in[5:0]`` low. ``spi_miso`` and ``jtag_tdo`` are tri-state and need a pull-up on the board.
 
-The worst output setup slack in ``func`` at the slow corner is +2.795 ns, on ``spi_miso``, and the worst output hold slack +1.396 ns at the fast corner, on ``jtag_tdo`` (run padcut, ``slack``).
+The worst output setup slack in ``func`` at the slow corner is +2.795 ns, on ``spi_miso``, and the worst output hold slack +1.396 ns at the fast corner, on ``jtag_tdo`` (run v1.0, ``slack``).
 
 Keep-out corner
 ---------------
@@ -224,17 +224,17 @@ The core's north-east corner, 350 um on a side, must stay empty on every drawn l
      - Run
    * - every drawn layer of the final GDS, cells, wires, straps and fill included
      - empty on every layer but the kit's no-fill markers
-     - ``make floorplan-final`` (``scripts/keepout_gds.py``) on the final GDS of ``eco3``, run padcut: PASS, nothing drawn in the corner, the 9 no-fill markers over it (66 layers read)
+     - ``make floorplan-final`` (``scripts/keepout_gds.py``) on the final GDS of ``eco3``, run v1.0: PASS, nothing drawn in the corner, the 9 no-fill markers over it (66 layers read)
    * - density rules with the corner empty
      - no DRC marker with the kit's deck (863 rules) and its density deck
-     - sign-off run padcut, ``drc``
+     - sign-off run v1.0, ``drc``
 
 The GDS stage marks the corner on the kit's nine no-fill layers (datatype 23 of Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2). The kit's filler honours them and the own fill steps subtract them, so the markers are the only shapes in the corner. They must stay in the GDS until the foundry's test program has placed its structures.
 
 Seal ring and fill
 ------------------
 
-The GDS stage draws the kit's seal ring round the die and then fills it in four steps: Activ and GatPoly tiles, Metal1 bars between the rails of filler cells, the kit's own metal and top-metal fill, and Metal2 to Metal5 bars in the 400 um tiles that are still under 32%. The floorplan document's fill section gives the rules and sizes. LVS of ``eco3`` is clean, and the kit's deck and its density deck find no DRC marker (run padcut, ``lvs`` and ``drc``). Run clean's GDS, before the pad straps' cuts were repaired, had 859 markers (see Open items).
+The GDS stage draws the kit's seal ring round the die and then fills it in four steps: Activ and GatPoly tiles, Metal1 bars between the rails of filler cells, the kit's own metal and top-metal fill, and Metal2 to Metal5 bars in the 400 um tiles that are still under 32%. The floorplan document's fill section gives the rules and sizes. LVS of ``eco3`` is clean, and the kit's deck and its density deck find no DRC marker (run v1.0, ``lvs`` and ``drc``). Run clean's GDS, before the power grid stage kept the pad straps' cuts clear of the grid's arrays, had 859 markers.
 
 Hand-off views
 --------------
@@ -263,9 +263,9 @@ Hand-off views
 
 ``make handoff-readback`` reads the views back. For each mode and corner an openroad session reads the kit's LEF and the corner's Liberty, the netlist, the corner's SPEF and the mode's SDC, reports the worst setup and hold slack, and fails when either is more than 10 ps from the sign-off run's figure of that mode and corner. The same session reads the abstract and the timing model and fails unless the abstract is the die's size and both have exactly the netlist's ports. KLayout then reads the GDS and fails unless ``queich_usbl`` is its only top cell and spans the die from the origin. ``make handoff-readback-fails`` must see both fail: the timing on the fast corner's SPEF given as the slow one's, and the GDS check on the kit's replica SRAM in place of the chip.
 
-``make handoff-readback`` on the views of ``eco3`` (run padcut) read back the sign-off run's worst setup and hold slack in every mode and corner with no difference at 0.1 ps:
+``make handoff-readback`` on the views of ``eco3`` (run v1.0) read back the sign-off run's worst setup and hold slack in every mode and corner with no difference at 0.1 ps:
 
-.. list-table:: ``make handoff-readback`` on ``eco3``: worst slack in ns, read back (sign-off run padcut the same in every case)
+.. list-table:: ``make handoff-readback`` on ``eco3``: worst slack in ns, read back (sign-off run v1.0 the same in every case)
    :header-rows: 1
 
    * - Mode
@@ -276,35 +276,35 @@ Hand-off views
      - Setup, fast
      - Hold, fast
    * - ``func``
-     - +0.1270
+     - +0.1418
      - +0.1191
      - +3.1291
-     - +0.1005
+     - +0.1006
      - +3.6011
-     - +0.0924
+     - +0.1013
    * - ``bist``
-     - +0.1270
+     - +0.1418
      - +0.1191
      - +3.1291
-     - +0.1005
+     - +0.1006
      - +3.6011
-     - +0.0924
+     - +0.1013
    * - ``shift``
-     - +16.9789
+     - +16.9786
      - +0.1191
-     - +21.1841
-     - +0.1005
-     - +23.3012
-     - +0.0923
+     - +21.1840
+     - +0.1006
+     - +23.3015
+     - +0.1013
    * - ``capture``
      - +2.9673
      - +0.1191
      - +5.0125
-     - +0.1005
+     - +0.1006
      - +6.1434
-     - +0.0924
+     - +0.1013
 
-The GDS read back with the single top cell ``queich_usbl``, 2,822.000 x 2,822.000 um from the origin, 338 cells and 66 layers. ``make handoff-readback-fails`` was not run on these views (it failed as it must on ``eco4``'s).
+The GDS read back with the single top cell ``queich_usbl``, 2,822.000 x 2,822.000 um from the origin, 338 cells and 66 layers. ``make handoff-readback-fails`` failed as it must on these views (run v1.0) and on run padcut's.
 
 ``make pinout`` writes the pinout document from the same database, and ``make scan-chains`` lists the chain segments that the test document gives.
 
@@ -321,14 +321,14 @@ The sign-off configuration's pending list gives the reasons of the first two ite
    * - tri-state pads' load (``spi_miso``, ``jtag_tdo``), counted by the sign-off command
      - 10.35, 10.33 and 10.32 pF (the board's 10 pF plus the pad pin's own 0.345, 0.33 and 0.32 pF) against the pad's table range of 10, 10 and 10.08 pF at the slow, typical and fast corners; the constraints use exactly the specification's 10 pF
    * - top routing layer, counted by the sign-off command
-     - the 33 signal pads' bond openings and pad pins, drawn by the kit on TopMetal2, count as signal routing above Metal5; the router's own segments stay on Metal2 to Metal5 (956,168 segments on ``eco3``, ``make wire-layers``)
+     - the 33 signal pads' bond openings and pad pins, drawn by the kit on TopMetal2, count as signal routing above Metal5; the router's own segments stay on Metal2 to Metal5 (955,941 segments on ``eco3``, ``make wire-layers``)
    * - pad-strap cuts
-     - removed by a stage of the signed-off round rather than at their cause in the power grid stage; run clean's GDS had 859 DRC markers from them
+     - laid clear of the grid's own arrays by the power grid stage since ``2a9a3eb``; run clean's GDS had 859 DRC markers from them, run v1.0's none
    * - cell count
-     - 58,087 placed cells with ``LANES`` = 3 against the plan's estimate of 31,000, within the 62,000 ceiling
+     - 58,074 placed cells with ``LANES`` = 3 against the plan's estimate of 31,000, within the 62,000 ceiling
    * - bench time
      - 100 to 111 s over seven runs inside the sign-off runs against 40 s
    * - mutants
-     - 27 of 30 caught over all modules, 17 of 20 in control logic (run padcut)
+     - 27 of 30 caught over all modules, 17 of 20 in control logic (run v1.0)
    * - release
-     - the release's own ``make signoff`` from a clean checkout of the release commit has not been run, and no tag is set
+     - ``signoff run --release`` cannot pass while the two items of the sign-off command stay open

@@ -142,9 +142,9 @@ The ``shift`` and ``capture`` constraints give every pin the same 22 ns budget, 
      -
      - 28 to 50 ns
 
-The sign-off run on ``eco3`` (run padcut) meets these budgets with 5% OCV and the clock uncertainties of every mode. The hold figures come from the flow's own hold repair in both test modes, where ``eco4`` (run final_2) had +0.004 ns through delay chains sized by hand.
+The sign-off run on ``eco3`` (run v1.0) meets these budgets with 5% OCV and the clock uncertainties of every mode. The hold figures come from the flow's own hold repair in both test modes, where ``eco4`` (run final_2) had +0.004 ns through delay chains sized by hand.
 
-.. list-table:: Sign-off run on ``eco3`` (run padcut)
+.. list-table:: Sign-off run on ``eco3`` (run v1.0)
    :header-rows: 1
 
    * - Mode
@@ -152,10 +152,10 @@ The sign-off run on ``eco3`` (run padcut) meets these budgets with 5% OCV and th
      - Worst hold slack (fast corner)
    * - ``shift``
      - +16.979 ns (``scan_out[5]``)
-     - +0.092 ns (BIST address into bank 3's macro)
+     - +0.101 ns (capture line register into the next one's scan input)
    * - ``capture``
      - +2.967 ns (TDM slot number into the capture)
-     - +0.092 ns (BIST address into bank 3's macro)
+     - +0.101 ns (capture line register into the next one's scan input)
 
 Resets and clocks in test mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -183,8 +183,8 @@ Scan shift simulation
 
    * - Run
      - Result
-   * - ``make scan-shift`` on the final database of ``eco3`` (run padcut)
-     - PASS: six chains of 1,372 to 1,373 flops, 8,235 scan flops, every chain's strobes match after its own length, 2,815 shift cycles, 93 s
+   * - ``make scan-shift`` on the final database of ``eco3`` (run v1.0)
+     - PASS: six chains of 1,372 to 1,373 flops, 8,235 scan flops, every chain's strobes match after its own length, 2,815 shift cycles, 91 s
 
 Memory BIST
 -----------
@@ -306,7 +306,7 @@ BIST results
      - Netlist
      - Result
      - ``bist_cycles``
-   * - sign-off run padcut, ``bench``
+   * - sign-off run v1.0, ``bench``
      - RTL
      - pass, 88 checks and 0 failed
      - 5,208

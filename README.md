@@ -1,43 +1,44 @@
 # Queich-USBL
 
-Queich-USBL is a 16-channel USBL positioning and telemetry burst receiver in IHP SG13G2 at 120 MHz. It takes four TDM lines from the ADCs of a 4 x 4 hydrophone array, brings every channel to 48 kS/s complex baseband, keeps a 10.7 ms ring of each channel in eight SRAM banks, and correlates every channel against an up and a down chirp replica at every baseband sample. On a preamble it solves azimuth and elevation from the peak phases, steers the buffered payload into one stream and decodes a QPSK depth and status frame with a fractionally spaced equalizer. The host reads the results over SPI. The chip has 51 pads, nine SRAM macros and 58,087 standard cells on a 2.822 mm die. Memory BIST runs through an IEEE 1149.1 TAP, and the logic has six scan chains.
+Queich-USBL is a 16-channel USBL positioning and telemetry burst receiver in IHP SG13G2 at 120 MHz. It takes four TDM lines from the ADCs of a 4 x 4 hydrophone array, brings every channel to 48 kS/s complex baseband, keeps a 10.7 ms ring of each channel in eight SRAM banks, and correlates every channel against an up and a down chirp replica at every baseband sample. On a preamble it solves azimuth and elevation from the peak phases, steers the buffered payload into one stream and decodes a QPSK depth and status frame with a fractionally spaced equalizer. The host reads the results over SPI. The chip has 51 pads, nine SRAM macros and 58,074 standard cells on a 2.822 mm die. Memory BIST runs through an IEEE 1149.1 TAP, and the logic has six scan chains.
 
 ![routed chip](runs/images/routed.png)
 
 The design is described in `doc/specification.rst` (with `doc/units/`), its floorplan, pads, power grid and clock trees in `doc/floorplan.rst`, its ports and registers in `doc/interface.rst`, and the review of the plan in `doc/design_review.rst`. The pinout, the test modes with the BIST procedure, and the notes for integration are in `doc/pinout.rst`, `doc/test.rst` and `doc/integration.rst`.
 
-**The chip is not signed off: the sign-off run ends in SIGNOFF OPEN.** The layout `eco3`, routed with no router violation and streamed to GDS with seal ring and fill, passes 26 checks of the sign-off command: timing in all four modes at the slow, typical and fast corners, clocks, DRC with density, LVS, IR drop, power, grid, antennas, the gate-level bench, coverage and mutants. The two checks left open, `electrical` and `routing`, fail only on items listed in `signoff/pending` as the command's own (`tool:`): the two tri-state pads' capacitance and the pads' TopMetal2 bond openings. Own checks stand in for them, as below.
+**The chip is not signed off: the sign-off run ends in SIGNOFF OPEN.** The layout `eco3` of release 1.0, routed with no router violation and streamed to GDS with seal ring and fill, passes 28 checks of the sign-off command: timing in all four modes at the slow, typical and fast corners, clocks, DRC with density, LVS, IR drop, power, grid, antennas, the gate-level bench, coverage and mutants. The two checks left open, `electrical` and `routing`, fail only on items listed in `signoff/pending` as the command's own (`tool:`): the two tri-state pads' capacitance and the pads' TopMetal2 bond openings. Own checks stand in for them, as below.
 
 ## Release 1.0
 
-Release 1.0 is the layout `eco3` with the hand-off views that `make handoff` builds from it (`doc/integration.rst`, Hand-off views). Its figures come from run padcut at commit `f8b6e1f`, and the commits after it change only documents, records, `runs/signoff.csv` (written by that run) and the routed picture.
+Release 1.0 is the layout `eco3` that `make signoff` builds from a clean checkout of commit `2a9a3eb`, with the hand-off views that `make handoff` builds from it (`doc/integration.rst`, Hand-off views). It is tagged `v1.0` on the commit that records it, and the commits after `2a9a3eb` up to the tag change only documents, records and the routed picture. Its figures come from run v1.0, one `make signoff` in a fresh clone of `2a9a3eb` with an empty build folder and the locked limits beside it (3 h 14 min), and its run record is `runs/final_5.rst`.
 
-- Closed: every target below but the bench time, the supply pads on the grid, the empty keep-out corner, power at the workload, repair that matches sign-off, and the hand-off views read back to 0.1 ps of the sign-off slack in every mode and corner.
-- Open, with their stand-ins: the tri-state pads' load (the constraints' exact 10 pF board load) and the pads' TopMetal2 openings (`make wire-layers`), both the command's own items; the bench time (111 s against 40 s).
-- `signoff run --release` ran once on that layout (run release, `runs/final_4.rst`): SIGNOFF FAIL, 27 checks passed, `lock` among them, failing on the two `tool:` items, which a release cannot leave open, and on `record`, whose copy of `runs/signoff.csv` in that clone was still `eco4`'s.
-- Not done: the release's own `make signoff` from a clean checkout of the release commit, so the `v1.0` tag is not set. Run clean built from a clean checkout of `1865077`, and run padcut continued it in the same clone at `f8b6e1f`.
+- Sign-off: SIGNOFF OPEN, 28 checks passed, `lock` and `record` among them; open only `electrical` and `routing`, each on one item of the sign-off command's own (`tool:` rows, below).
+- `signoff run --release` on the same build (run v1.0 release): SIGNOFF FAIL, 28 checks passed, `lock`, `drc`, `lvs`, `slack` and `record` among them; failed only `routing` and `electrical`, on the same two `tool:` items, which `--release` does not accept as open (14:44 to 15:51, 1 h 8 min at eight threads).
+- Closed: every target below but the bench time, the pad straps' cuts and the test-mode delay cells' supply pins at the stages that make them (every layout now clean, no repair stage in the signed-off round), the supply pads on the grid, the empty keep-out corner, power at the workload, repair that matches sign-off, the hand-off views read back equal to the sign-off slack in every mode and corner, and every own check seen to fail on a broken copy of this build.
+- Open, with their stand-ins: the tri-state pads' load (the constraints' exact 10 pF board load) and the pads' TopMetal2 openings (`make wire-layers`), both the command's own items; the bench time (109 s against 40 s).
+- The layout is not the same as run padcut's (final_4): detailed routing of `base` differs by 8 vias, and the ECO rounds follow. The sign-off figures came out a little better (`runs/final_5.rst`).
 
 ## Targets and results
 
-Figures come from run padcut at commit `f8b6e1f` unless another run is named. Run clean built every layout from `base` to `eco3` by one `make signoff` in a fresh clone of `1865077` with an empty build folder, and its sign-off run failed `drc` on the pad straps' cuts. Run padcut took the same clone on from `eco3`'s supply stage with the cut repair, and ran the whole sign-off command with `--record` (figures in `runs/signoff.csv`), the own checks and the hand-off views. The run record is `runs/final_4.rst`.
+Figures come from run v1.0, `make signoff` in one command in a fresh clone of commit `2a9a3eb`, unless another run is named. `runs/signoff.csv` holds the figures of run padcut (final_4), against which run v1.0's `record` check passed within 2%. The run record is `runs/final_5.rst`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup and hold, `func`, `bist`, `shift`, `capture`, slow, typical and fast | met | met in all 84 items: setup +0.127 ns (`func`, `bist`, slow), hold +0.092 ns (fast, every mode), removal +0.175 ns, recovery +1.080 ns | sign-off, `slack` |
+| setup and hold, `func`, `bist`, `shift`, `capture`, slow, typical and fast | met | met in all 84 items: setup +0.142 ns (`func`, `bist`, slow), hold +0.101 ns (fast, every mode), removal +0.173 ns, recovery +1.078 ns | sign-off, `slack` |
 | clock slew, latency, skew | within the limits | met in 38 items (clock slew 124.2 ps worst against 150 ps) | sign-off, `clocks` |
 | static IR drop at the workload's power, each rail | 1.6% | 0.34% on VDD (4.13 mV), 0.28% on VSS (3.32 mV) | sign-off, `ir` |
-| power at the workload | | 52.55 mW (38.47 internal, 14.06 switching, 0.02 leakage; 18.55 in the clock trees, 8.41 in the macros), `clk` at 8.333 ns, over the window 18,840,738 to 25,582,210 ns of the `workload` run | sign-off, `power` |
+| power at the workload | | 52.54 mW (38.47 internal, 14.06 switching, 0.02 leakage; 18.55 in the clock trees, 8.41 in the macros), `clk` at 8.333 ns, over the window 18,840,738 to 25,582,210 ns of the `workload` run | sign-off, `power` |
 | hold buffers | under 8% of cell area | 0.68% (425 delay cells) | `make hold-share` on `eco3` |
-| DRC (kit deck, density included) | no marker | none (863 rules and the density deck); 859 in run clean before the pad-strap cut repair | sign-off, `drc` |
+| DRC (kit deck, density included) | no marker | none (863 rules and the density deck); 859 in run clean, before the power grid stage kept the pad straps' cuts clear | sign-off, `drc` |
 | LVS | clean | clean (no open, no short, GDS and database the same) | sign-off, `lvs` |
 | antennas | none | none | sign-off, `antenna` |
 | router violations, overflow | 0 | 0, 0 | sign-off, `routing`; the rounds' global route |
 | slew, capacitance, fanout | within Liberty and SDC | met on every net; the command's item on the two tri-state pads' load stays open (`tool:`, below) | sign-off, `electrical` |
-| signal routing on Metal1 to Metal5 | nothing above Metal5 | router wires: none (956,168 segments, `make wire-layers`); the command also counts the pads' TopMetal2 bond openings | sign-off, `routing`; `make wire-layers` |
+| signal routing on Metal1 to Metal5 | nothing above Metal5 | router wires: none (955,941 segments, `make wire-layers`); the command also counts the pads' TopMetal2 bond openings | sign-off, `routing`; `make wire-layers` |
 | `bench_corr_cycles` | 2,500 | 2,330 | sign-off, `bench` |
 | `bench_steer_cycles` | 2,500 | 673 | same |
 | `bench_bist_cycles` | 20,000 | 5,208 | same |
-| bench time, twelve runs at most | 40 s | 111 s over 7 runs in the sign-off run, beside its other checks; 90 s alone (run function_tb at `1b4c6d9`): **missed** | sign-off, `bench` |
+| bench time, twelve runs at most | 40 s | 109 s over 7 runs in the sign-off run, beside its other checks; 90 s alone (run function_tb at `1b4c6d9`): **missed** | sign-off, `bench` |
 | gate-level bench, synthesized and final netlist | pass | pass, 14 of 14 (every run, four starts, both netlists) | sign-off, `gatesim` |
 | RTL line and branch coverage | 90% | 98.2% of lines, 95.6% of branches | sign-off, `coverage` |
 | mutants caught, all modules / control | 85% / 70% | 27 of 30 (90%; 3 others proved equivalent) / 17 of 20 (85%) | sign-off, `mutants` |
@@ -45,11 +46,12 @@ Figures come from run padcut at commit `f8b6e1f` unless another run is named. Ru
 | scan shift through all six chains, final netlist | pass | pass, chains of 1,372 to 1,373 flops, 2,815 cycles | `make scan-shift` on `eco3` |
 | no unknown control output after reset (Icarus), final netlist | none | none | `make reset-xcheck` on `eco3` |
 | each lane's accumulator loop in one cycle | slack >= 0, no multicycle | +1.100 ns worst (lane 0) | `make accumulator-loop` on `eco3` |
-| SRAM clock no later than its read registers | lead >= 0 | every read register of all nine macros; smallest lead +0.030 ns (bank 3; -0.040 ns without the common-path credit), +0.174 to +0.412 ns on the other macros (slow corner, sign-off parasitics) | `make macro-clock-lead` on `eco3` |
+| SRAM clock no later than its read registers | lead >= 0 | every read register of all nine macros; smallest lead +0.020 ns (slow corner, sign-off parasitics, common-path credit included; run padcut's was +0.030 ns on bank 3, -0.040 ns without the credit) | `make macro-clock-lead` on `eco3` |
 | every core supply pad strapped to its ring, keep-out corner empty on every layer of the GDS | pass | pass: all ten pads strapped, read registers on leaf nets, nothing in the corner but the 9 no-fill markers | `make floorplan-final` on `eco3` |
 | hand-off views read back, worst slack against sign-off | within 10 ps | pass, every mode and corner equal to sign-off to 0.1 ps; GDS top cell and size | `make handoff-readback` |
-| cells | about 31,000 estimated by the plan, at most 62,000 | 58,087 placed with `LANES` = 3, the bottom of its range (45,357 logic cells after synthesis, buffers and ties aside) | sign-off, `placement` and `size` |
-| utilization by the plan's definition | 52% at RTL freeze | 52.4% on `eco3` (1,017,610 um2 of cells) | `make floorplan-final` |
+| each own check fails on a broken copy | fails | every one failed as it must on this build's `eco3` | `make own-checks-fails` |
+| cells | about 31,000 estimated by the plan, at most 62,000 | 58,074 placed with `LANES` = 3, the bottom of its range (45,357 logic cells after synthesis, buffers and ties aside) | sign-off, `placement` and `size` |
+| utilization by the plan's definition | 52% at RTL freeze | 52.3% on `eco3` (1,017,481 um2 of cells) | `make floorplan-final` |
 | die area | at most 7,963,684 um2 | 7,963,684 um2 (2,822 um square) | sign-off, `goals` |
 
 ## Status
@@ -60,22 +62,22 @@ Closed:
 - Specification, interface, review table and the bit-exact reference model (`model/`), which generates the bench's cases in `tests/cases/`.
 - The whole RTL at the plan's size with `LANES` = 3, the chip top with all 51 pads and the nine macros, and the top-level bench with seven runs.
 - The floorplan of the spine (design review N4 to N10): macro columns at the core's west and east edges, lanes in the spine, read registers at their pins, channel buffers at the spine ends. Global routing has no overflow, and detailed routing ends with no violation.
-- Every core supply pad, five VDD and five VSS with one of each on every edge, is strapped to the ring of its net (design review N9). The current per pad is in the power grid section of `doc/floorplan.rst`, 5.9 to 13.9 mA on VDD in run clean.
+- Every core supply pad, five VDD and five VSS with one of each on every edge, is strapped to the ring of its net (design review N9), with no strap cut within the TopVia2 space of the grid's own arrays. The current per pad is in the power grid section of `doc/floorplan.rst`, 5.9 to 13.9 mA on VDD in run v1.0.
+- The test-mode delay cells join their supply nets in the stage that adds them, and the flow fails a stage that leaves a supply pin on no net.
 - The keep-out corner is empty on every layer of the final GDS but the kit's no-fill markers, and the density deck passes with it empty.
 - Power is judged over the window of the `workload` run in which every lane correlates, TDM streams and the equalizer decodes.
 - The flow times slow at maximum and fast at minimum RC, fitted to the sign-off extraction, and repairs hold in the `shift` and `capture` modes as well as the functional ones. Its routed timing of the base layout equals the sign-off figures in every mode and corner, and the ECO rounds only trim. Every macro's read registers hang on leaf clock nets.
 - Scan (six chains by location, lockups at every clock change), clock trees with the macros clocked ahead of their read registers, detailed routing, antenna repair, three ECO rounds on the sign-off parasitics, fill (own Activ, GatPoly and Metal1 tiles, the kit's metal fill, own Metal2 to Metal5 bars in the sparse tiles) and the GDS with seal ring.
 - Hand-off: `make handoff` builds the views of the signed-off layout, `make handoff-readback` reads them back, and `doc/pinout.rst`, `doc/test.rst` and `doc/integration.rst` describe the chip for integration and test.
-- The sign-off run on `eco3` ends in SIGNOFF OPEN with 26 checks passed, and the own checks pass on the final netlist and layout. Each own check was seen to fail on a bad input (`scripts/README.rst`), on `eco4`; `make own-checks-fails` was not run again on `eco3`.
+- The sign-off run on `eco3` ends in SIGNOFF OPEN with 28 checks passed, and the own checks pass on the final netlist and layout. Each own check was seen to fail on a broken copy of this build's layout (`make own-checks-fails`, run v1.0).
 
 Open, each with its figure in `signoff/pending`, or in this list:
-- The two tri-state pads (`spi_miso`, `jtag_tdo`), listed as the command's: it adds their own pad-pin capacitance (0.345 pF slow, 0.33 pF typical, 0.32 pF fast in the pad's Liberty) to the 10 pF board load and holds the sum to the pad's 10 pF delay-table range. The board load in the constraints is exactly the specification's 10 pF, which stands in, and no layout change can meet the item. Tried again on `eco3`: unchanged.
-- The routing check's top layer, listed as the command's: the 33 signal pads' bond openings and pad pins are drawn by the kit on TopMetal2, and the command counts them, as ports, as signal nets above Metal5. The router's own wires stay on Metal2 to Metal5 (`make wire-layers`), which stands in. Tried again on `eco3`: unchanged.
-- The pad straps' crowded TopVia2 cuts are removed by a stage of the signed-off round, not at their cause in the power grid stage, because that fix would rebuild every layout. The layouts `base`, `eco` and `eco2`, which are read only for their parasitics, keep the crowded cuts and the test-mode delay cells' open supply pins.
-- The cell count, 58,087 placed, is about 87% over the plan's estimate of 31,000, mostly in the correlator lanes, the bearing unit and the host interface's FIFO. `LANES` = 3 is the bottom of its range. The function was neither padded nor cut, and the size check passes.
-- The bench takes 90 to 111 s against 40 s, which makes gate simulation and mutants slow. The simulation runs about 210,000 core cycles a second, and each burst needs about 1,100 baseband samples of 2,500 cycles.
+- The two tri-state pads (`spi_miso`, `jtag_tdo`), listed as the command's: it adds their own pad-pin capacitance (0.345 pF slow, 0.33 pF typical, 0.32 pF fast in the pad's Liberty) to the 10 pF board load and holds the sum to the pad's 10 pF delay-table range. The board load in the constraints is exactly the specification's 10 pF, which stands in, and no layout change can meet the item. Tried again with signoff 1.6d on `eco3`: unchanged.
+- The routing check's top layer, listed as the command's: the 33 signal pads' bond openings and pad pins are drawn by the kit on TopMetal2, and the command counts them, as ports, as signal nets above Metal5. The router's own wires stay on Metal2 to Metal5 (`make wire-layers`), which stands in. Tried again with signoff 1.6d on `eco3`: unchanged.
+- The cell count, 58,074 placed, is about 87% over the plan's estimate of 31,000, mostly in the correlator lanes, the bearing unit and the host interface's FIFO. `LANES` = 3 is the bottom of its range. The function was neither padded nor cut, and the size check passes.
+- The bench takes 90 to 111 s against 40 s (109 s in run v1.0), which makes gate simulation and mutants slow. The simulation runs about 210,000 core cycles a second, and each burst needs about 1,100 baseband samples of 2,500 cycles.
 - Mutants: 27 of 30. Mutant 22 (the equalizer MAC's cancel held low) changes no output and is replaced only when its proof ends within the command's time. An unproved mutant 22 leaves 26 of 30, at the bar. The restart test's TDM pauses were placed by tracing the RTL at seed 1, so a change of the RTL's cycle timing can move the restart off those cycles while the runs still pass. The three survivors change nothing that a port shows (a lane clock gate forced on, the replica read in its write slot, an equalizer sample bank rewritten before use).
-- Release 1.0 is not tagged: its own clean-checkout `make signoff` was not run, and `signoff run --release` fails on the two `tool:` items (above).
+- `signoff run --release` cannot pass while the two `tool:` items stay open (above).
 
 ## Building and testing
 
@@ -95,4 +97,4 @@ It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow throug
 | `make handoff`, `make handoff-readback` | the hand-off views of the signed-off variant in `build/handoff` (GDS, abstract LEF, Liberty per corner, netlists with and without supply pins, SPEF per corner, SDC per mode), and their read-back by OpenROAD and KLayout |
 | `make pinout`, `make scan-chains` | the pinout document from the final database, and the scan chains' segments |
 
-Stages rerun when the content of their scripts, settings, constraints or RTL changes, not on dates (`flow/content.mk`). The project needs the `signoff` command (the project's sign-off, version 1.6), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2 kit with its SRAM and I/O libraries under `$PDK_ROOT`. `build/` holds every generated file and is not committed. A whole `make signoff` from a clean checkout took 3 h 33 min to the end of the sign-off run (run clean, commit `1865077`, eight threads a stage).
+Stages rerun when the content of their scripts, settings, constraints or RTL changes, not on dates (`flow/content.mk`). The project needs the `signoff` command (the project's sign-off, version 1.6), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2 kit with its SRAM and I/O libraries under `$PDK_ROOT`. `build/` holds every generated file and is not committed. A whole `make signoff` from a clean checkout took 3 h 14 min with the own checks and the hand-off views (run v1.0, commit `2a9a3eb`, eight threads a stage).
