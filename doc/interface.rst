@@ -133,12 +133,12 @@ All registers are 32 bits wide. Unlisted bits read as 0 and ignore writes. Unlis
      - CONTROL
      - RW
      - 0x00000000
-     - 0 SEARCH_ENABLE, 1 DP_RESET, 2 TDM_RESET, 3 IRQ_ENABLE, 4 PEAK_CLEAR (write 1 to clear the running peaks, reads 0)
+     - 0 SEARCH_ENABLE, 1 DP_RESET, 2 TDM_RESET, 3 IRQ_ENABLE, 4 PEAK_CLEAR (write 1 to clear the running peaks, reads 0), 5 DROP_IRQ_ENABLE (release 1.1)
    * - 0x02
      - STATUS
      - R, W1C
      - 0x00000000
-     - 4:0 FIFO_LEVEL (words), 5 IRQ_PENDING (the FIFO is not empty, whatever IRQ_ENABLE says), 6 BIST_ACTIVE, 7 REPLICA_REFUSED (sticky, write 1 to clear), 10:8 DETECT_STATE (0 IDLE, 1 SEARCH, 2 UP_TRACK, 3 DOWN_WINDOW, 4 DECODE)
+     - 4:0 FIFO_LEVEL (words), 5 IRQ_PENDING (the FIFO is not empty, whatever IRQ_ENABLE says), 6 BIST_ACTIVE, 7 REPLICA_REFUSED (sticky, write 1 to clear), 10:8 DETECT_STATE (0 IDLE, 1 SEARCH, 2 UP_TRACK, 3 DOWN_WINDOW, 4 DECODE), 11 RECORD_DROPPED (release 1.1; sticky, write 1 to clear, cleared by the chip reset and the datapath reset)
    * - 0x03
      - THRESHOLD
      - RW
@@ -210,7 +210,9 @@ All registers are 32 bits wide. Unlisted bits read as 0 and ignore writes. Unlis
      - 
      - 15:0 running peak magnitude, 24:16 its ring address, of the channel and replica that PEAK_SELECT names
 
-``irq`` is high while IRQ_ENABLE is set and the FIFO is not empty. It is registered, so it follows the FIFO one cycle later.
+``irq`` is high while IRQ_ENABLE is set and the FIFO is not empty, or while DROP_IRQ_ENABLE is set and STATUS.RECORD_DROPPED is set. It is registered, so it follows the FIFO, the flag and the enables one cycle later.
+
+STATUS.RECORD_DROPPED is set in the cycle after every record that the FIFO drops, the cycle in which COUNTERS 7:0 counts it, and stays set, also when the counter has saturated, until the host writes STATUS with bit 11 set, or the datapath reset (CONTROL.DP_RESET, a BIST run or the chip reset) clears it. Writing 0 to bit 11 leaves it as it is. With DROP_IRQ_ENABLE set, ``irq`` therefore tells the host that results were lost without polling COUNTERS.
 
 Results FIFO
 ------------
@@ -294,7 +296,17 @@ Collisions
    * - FIFO write and host read in one cycle
      - both take effect; the level counts both
    * - FIFO full when a record is ready
-     - the record is dropped whole and counted
+     - the record is dropped whole and counted, and STATUS.RECORD_DROPPED is set (release 1.1)
+   * - a STATUS write with bit 11 set in the cycle of a new drop (release 1.1)
+     - the drop wins: RECORD_DROPPED stays set, and the drop is counted
+   * - a read of STATUS in the cycle of a drop (release 1.1)
+     - the read takes the value before the drop; the next read shows RECORD_DROPPED set
+   * - a drop in the cycle in which the datapath reset ends (release 1.1)
+     - cannot happen: the FIFO is empty while the datapath is in reset and takes four records before it can drop one, so RECORD_DROPPED reads 0 from the reset until the first drop after it
+   * - datapath reset and a drop together (release 1.1)
+     - the reset wins: RECORD_DROPPED and COUNTERS 7:0 are cleared
+   * - a write of CONTROL that sets DROP_IRQ_ENABLE while RECORD_DROPPED is set (release 1.1)
+     - ``irq`` rises one cycle after the write takes effect
    * - a burst found while one decodes
      - the detector ignores the search until the record of the burst in DECODE is offered; a larger down maximum inside the open window restarts bearing, beamformer and equalizer
    * - BIST started while the lanes run
@@ -311,3 +323,14 @@ Collisions
      - the clear wins, and that frame's update of the peak is lost
    * - chip reset
      - every register returns to its reset value; ``spi_miso`` is released
+
+Releases
+--------
+
+Release 1.0 is the first layout. Release 1.1 differs from it only in the host interface:
+
+- STATUS bit 11 RECORD_DROPPED, set by every record that the FIFO drops, sticky, write 1 to clear, and cleared by the chip reset and the datapath reset (in 1.0 bit 11 reads 0 and ignores writes);
+- CONTROL bit 5 DROP_IRQ_ENABLE, reset 0 (in 1.0 bit 5 reads 0 and ignores writes);
+- ``irq`` is also high while DROP_IRQ_ENABLE and RECORD_DROPPED are both set (in 1.0 only the FIFO raises it).
+
+A host written for 1.0 sees no difference as long as it leaves CONTROL bit 5 at 0 and ignores STATUS bit 11. The chip identifier is the same in both; a host tells them apart by writing CONTROL bit 5 and reading it back, which reads 1 only in 1.1.

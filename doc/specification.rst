@@ -3,7 +3,7 @@ Queich-USBL specification
 
 Queich-USBL is a 16-channel USBL positioning and telemetry burst receiver in IHP SG13G2. It receives four TDM lines from the ADCs of a 4 x 4 hydrophone array, brings every channel down to 48 kS/s complex baseband and keeps a ring of 512 samples (10.7 ms) of each channel in eight SRAM banks. At every baseband sample, correlator lanes match every channel against an up-chirp and a down-chirp replica over 384 taps. A preamble is an up chirp followed by a down chirp. When the down peak is found, the bearing unit turns the 16 peak values into azimuth, elevation and 16 steering weights, the beamformer sums the buffered payload into one steered stream, and a fractionally spaced QPSK equalizer decodes a 32-bit depth and status frame protected by CRC-16. Results wait in a FIFO that the host reads over SPI, with an interrupt pin.
 
-The chip is one flat level, ``queich_usbl``, with 51 pads, about 31,000 standard cells and nine SRAM macros. Port, register and result formats are given in the interface specification.
+The chip is one flat level, ``queich_usbl``, with 51 pads, about 31,000 standard cells and nine SRAM macros. Port, register and result formats are given in the interface specification, which also lists what release 1.1 changes in the host interface (a dropped-record flag and its interrupt enable); everything else in this specification holds for both releases.
 
 Clocks
 ------
