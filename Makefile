@@ -7,6 +7,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 .PHONY: test function early cases signoff signoff-run own-checks
 

@@ -1,0 +1,19 @@
+"""Writes the design file of the patched copy: every RTL and bench path moved under the copy's folder."""
+import json
+import sys
+
+source, folder = sys.argv[1], sys.argv[2].rstrip("/")
+design = json.load(open(source))
+
+
+def moved(path):
+    if path.startswith(("rtl/", "tb/")):
+        return f"{folder}/{path}"
+    return path
+
+
+design["files"] = [moved(path) for path in design["files"]]
+design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+design["bench"]["inc"] = [folder if path == "." else moved(path) for path in design["bench"]["inc"]]
+json.dump(design, sys.stdout, indent=2)
+sys.stdout.write("\n")
