@@ -13,3 +13,26 @@ $(ECO_SRC)/design.json: design.json $(ECO_PATCHES) eco/eco.mk eco/design.py $(wi
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	$(PYTHON) eco/design.py design.json $(ECO_SRC) > $@.new
 	mv $@.new $@
+
+# synthesis of the patched RTL with the released flow's settings
+ECO_RESULTS = build/flow/results/ihp-sg13g2/queich_usbl
+.PHONY: eco11-synth eco11-plan eco11-final
+eco11-synth: eco-src
+	$(MAKE) --no-print-directory -f flow/stages.mk synth FLOW_VARIANT=eco_1p1 \
+	  VERILOG_FILES="$(sort $(abspath $(wildcard $(ECO_SRC)/rtl/*.v)))"
+
+# flat netlists of both syntheses, and the plan against the released layout's netlist
+build/eco/%_flat.v: $(ECO_RESULTS)/%/1_synth.odb eco/flatten.tcl
+	mkdir -p build/eco
+	DB=$< OUT=$@ openroad -exit -no_init -threads 2 eco/flatten.tcl > build/eco/flatten_$*.log 2>&1
+
+eco11-plan: eco11-synth
+	$(MAKE) --no-print-directory build/eco/plan.json
+
+build/eco/plan.json: build/eco/base_flat.v build/eco/eco_1p1_flat.v $(ECO_RESULTS)/eco3/6_final.v eco/cone_patch.py
+	$(PYTHON) eco/cone_patch.py --changed-unit u_core/u_host/ --old build/eco/base_flat.v --new build/eco/eco_1p1_flat.v \
+	  --final $(ECO_RESULTS)/eco3/6_final.v --out $@.new | tee build/eco/plan.log
+	mv $@.new $@
+
+eco11-final: eco11-plan
+	$(MAKE) --no-print-directory -f flow/backend.mk BACKEND_STAGES=1 final FLOW_VARIANT=eco_1p1

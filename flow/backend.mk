@@ -129,6 +129,18 @@ $(RESULTS)/5_4_eco.odb: export SIGNOFF_PARASITICS := $(SIGNOFF_PARASITICS)
 $(RESULTS)/5_4_eco.odb: $(BASE_RESULTS)/6_final.odb $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
                         $(call content,$(SCRIPTS)/eco_electrical.tcl $(COMMON))
 	$(call run_stage,$<,eco_electrical)
+else ifeq ($(FLOW_VARIANT),eco_1p1)
+# Release 1.1 is a functional ECO on release 1.0's signed-off layout, planned by eco/cone_patch.py; its stage
+# script lives with the patches in eco/
+BASE_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco3
+export ECO_PLAN := $(FLOW_ROOT)/build/eco/plan.json
+export ECO_PREFIX := eco11_
+export SIGNOFF_PARASITICS := $(FLOW_ROOT)/build/signoff/queich_usbl/parasitics
+
+$(RESULTS)/5_4_eco.odb: SCRIPTS := $(FLOW_ROOT)/eco
+$(RESULTS)/5_4_eco.odb: $(BASE_RESULTS)/6_final.odb $(ECO_PLAN) \
+                        $(call content,$(FLOW_ROOT)/eco/eco_functional.tcl $(COMMON))
+	$(call run_stage,$<,eco_functional)
 else
 $(RESULTS)/5_3_antenna.spef: $(RESULTS)/5_3_antenna.odb $(call content,$(SCRIPTS)/extract.tcl)
 	$(call run_stage,$<,extract)

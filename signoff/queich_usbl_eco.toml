@@ -3,13 +3,13 @@ include = "signoff/queich_usbl.limits.toml"
 design = "build/eco/src/design.json"
 patience = 4
 
-# flow variant and the stage of its judged database
+# release 1.1: the functional ECO of eco/ on release 1.0's signed-off layout
 [vars]
 variant = "eco_1p1"
 final = "6_final"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/queich_usbl/base/1_2_yosys.v"
+synth = "build/flow/results/ihp-sg13g2/queich_usbl/eco_1p1/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/queich_usbl/$variant/$final.odb"
 gds = "build/flow/results/ihp-sg13g2/queich_usbl/$variant/$final.gds"
 
@@ -138,3 +138,18 @@ reason = "test_mode holds the line clock gates open, so the held samples load on
 [power]
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# release 1.0's signed-off database is the start; only the ECO's own cells may differ
+[frozen]
+start = "build/flow/results/ihp-sg13g2/queich_usbl/eco3/6_final.odb"
+keep = ["pins", "outline", "placement", "clock_tree"]
+except = ["eco11_*", "u_core/u_host/drop_irq_enable_q*", "u_core/u_host/record_dropped_q*", "FILLER*"]
+reason = "the ECO adds the copied cone gates, buffers and ties (eco11_*) and the two new scan flops on leaf clock nets, sweeps the dead gates of the three changed register inputs' old cones, and places filler cells again around the new cells"
+
+[[goal]]
+figure = "cells_added"
+max = 120
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300
