@@ -1,4 +1,4 @@
-"""Writes the design file of the patched copy: every RTL and bench path moved under the copy's folder."""
+"""Writes the design file of the patched copy: every RTL and bench path moved under the copy's folder, and the bench's drop_irq run added."""
 import json
 import sys
 
@@ -15,5 +15,7 @@ def moved(path):
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["bench"]["inc"] = [folder if path == "." else moved(path) for path in design["bench"]["inc"]]
+if "+test=drop_irq" not in design["bench"]["plusargs"]:
+    design["bench"]["plusargs"].append("+test=drop_irq")
 json.dump(design, sys.stdout, indent=2)
 sys.stdout.write("\n")
