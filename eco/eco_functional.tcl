@@ -322,6 +322,23 @@ while {[llength $dead_nets]} {
 }
 puts "FLOW-ECO-SWEPT [llength $swept] cells: [lsort $swept]"
 
+# repair_antennas names a new diode ANTENNA_<count + 1>, which exists once a diode is swept, and then crashes
+# (signal 11): the highest-numbered diodes take the swept ones' names
+set numbers {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ANTENNA_([0-9]+)$} [$inst getName] -> number]} {
+    lappend numbers $number
+  }
+}
+set numbers [lsort -integer -decreasing $numbers]
+foreach name [lsort $swept] {
+  if {[regexp {^ANTENNA_([0-9]+)$} $name -> gap] && [llength $numbers] && [lindex $numbers 0] > $gap} {
+    set numbers [lassign $numbers highest]
+    [$block findInst ANTENNA_$highest] rename $name
+    puts "FLOW-ECO-DIODE ANTENNA_$highest renamed $name"
+  }
+}
+
 # new cells start at the mean place of the released cells they connect to
 set new_insts [concat [dict values $added] [dict values $copies] $ties]
 proc neighbours_place { inst placed } {
@@ -520,5 +537,21 @@ detailed_route \
 puts "FLOW-ROUTE [detailed_route_num_drvs] violations after the functional ECO"
 set antennas [check_antennas -report_file $::env(REPORTS)/eco_functional_antenna.rpt]
 puts "FLOW-ANTENNA after the functional ECO $antennas nets"
+
+# Diodes in this session, while the global route is loaded: the antenna stage's repair_antennas on the saved
+# database crashed (signal 11) after this stage's reroute.
+for {set round 1} {$antennas > 0 && $round <= $::env(ANTENNA_ROUNDS)} {incr round} {
+  if {![repair_antennas $::env(DIODE_CELL) -ratio_margin 10]} {
+    break
+  }
+  require_legal "after diode insertion"
+  detailed_route \
+    -output_drc $::env(REPORTS)/eco_functional_drc_$round.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -save_guide_updates \
+    -verbose 1
+  set antennas [check_antennas -report_file $::env(REPORTS)/eco_functional_antenna_$round.rpt]
+  puts "FLOW-ANTENNA round $round after the functional ECO $antennas nets, [detailed_route_num_drvs] router violations"
+}
 
 save_stage

@@ -143,7 +143,7 @@ to_ns = "power_to_ns"
 [frozen]
 start = "build/flow/results/ihp-sg13g2/queich_usbl/eco3/6_final.odb"
 keep = ["pins", "outline", "placement", "clock_tree"]
-except = ["eco11_*", "u_core/u_host/drop_irq_enable_q*", "u_core/u_host/record_dropped_q*", "FILLER*"]
+except = ["u_core/u_host/drop_irq_enable_q*", "u_core/u_host/record_dropped_q*"]
 reason = "the ECO adds the copied cone gates, buffers and ties (eco11_*) and the two new scan flops on leaf clock nets, sweeps the dead gates of the three changed register inputs' old cones, and places filler cells again around the new cells"
 
 [[goal]]
