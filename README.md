@@ -18,6 +18,16 @@ Release 1.0 is the layout `eco3` that `make signoff` builds from a clean checkou
 - Open, with their stand-ins: the tri-state pads' load (the constraints' exact 10 pF board load) and the pads' TopMetal2 openings (`make wire-layers`), both the command's own items; the bench time (109 s against 40 s).
 - The layout is not the same as run padcut's (final_4): detailed routing of `base` differs by 8 vias, and the ECO rounds follow. The sign-off figures came out a little better (`runs/final_5.rst`).
 
+## Release 1.1 (in progress)
+
+Release 1.1 adds a dropped-record interrupt (STATUS.RECORD_DROPPED, CONTROL.DROP_IRQ_ENABLE, `doc/interface.rst`, Releases) as a functional ECO on release 1.0's layout. The frozen RTL, bench and scripts stay as 1.0 built them; `eco/` holds the RTL and bench patches, which `make eco-src` applies to a copy, and the ECO's plan and stage. It is not signed off, and `v1.1` is not tagged. Figures below come from run eco11_first, `make -f flow/backend.mk BACKEND_STAGES=1 FLOW_VARIANT=eco_1p1 final` on run v1.0's database at commit `3940281`.
+
+- The patched RTL passes every bench run with the patched bench, 13 of 13 including the new `drop_irq` run (204 s), and the new run fails on the 1.0 RTL. The 1.0 bench fails on the 1.1 RTL only where 1.1 changes CONTROL's read-back.
+- `eco/cone_patch.py` compares the two syntheses register by register: random patterns, then z3 on every register input behind the host interface (928 inputs). It finds three changed inputs (`irq`, the SPI transmit register's bits 5 and 11) and two new flops, and plans 85 gates to copy, reusing 34 released nets that z3 proved equal. Four nets that the random patterns alone took as equal were not.
+- The ECO stage (`eco/eco_functional.tcl`) added 95 cells (2 scan flops, 85 gates, 8 buffers for full nets) and removed 37 dead gates and one diode, with no 1.0 cell moved. The flops joined the two shortest chains (1,373 flops each after it) 269 and 776 um from their neighbours, on leaf clock nets. 201 nets were routed again, with 0 router violations, and two rounds of diodes left no antenna net. The layout was streamed to GDS.
+- `signoff run signoff/queich_usbl_eco.toml --only frozen,equiv,goals`: `equiv` passes against the patched RTL's synthesis. `frozen` keeps pins, outline and clock tree, but fails placement on the 37 removed gates, which its exception list does not name yet. The goal of at most 300 rerouted nets, set before the run, is missed (375).
+- Not run yet: the whole sign-off of the ECO layout (timing, DRC, LVS, IR, gate-level bench, scan shift), its hand-off views, and `make signoff` for both releases from a clean checkout.
+
 ## Targets and results
 
 Figures come from run v1.0, `make signoff` in one command in a fresh clone of commit `2a9a3eb`, unless another run is named. `runs/signoff.csv` holds the figures of run padcut (final_4), against which run v1.0's `record` check passed within 2%. The run record is `runs/final_5.rst`.
