@@ -32,8 +32,20 @@ SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 FINAL_OF = build/flow/results/ihp-sg13g2/queich_usbl/$(1)/6_final.gds
 ROUND_CHECKS ?= parasitics
 
+# Both releases. Once release 1.0's layout is built, release 1.1's synthesis, plan, ECO stage, sign-off and
+# own checks run beside release 1.0's sign-off. Each branch runs its steps in order, and the two write no file
+# in common.
+.PHONY: release-1.0 release-1.1
+signoff:
+	$(MAKE) --no-print-directory -j 1 eco3-final
+	$(MAKE) --no-print-directory -j 2 release-1.0 release-1.1
+
 # the hand-off views of the signed-off layout come last, read back among the own checks
-signoff: signoff-run own-checks handoff
+release-1.0:
+	$(MAKE) --no-print-directory -j 1 signoff-run own-checks handoff
+
+release-1.1:
+	$(MAKE) --no-print-directory -j 1 eco11-signoff eco11-scan-hops eco11-own-checks
 
 # a judged round may fail; the next round needs only its parasitics
 build/signoff/%/report.json: build/flow/results/ihp-sg13g2/queich_usbl/%/6_final.gds

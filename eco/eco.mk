@@ -34,5 +34,27 @@ build/eco/plan.json: build/eco/base_flat.v build/eco/eco_1p1_flat.v $(ECO_RESULT
 	  --final $(ECO_RESULTS)/eco3/6_final.v --out $@.new | tee build/eco/plan.log
 	mv $@.new $@
 
+# the stage reports slack on the sign-off command's parasitics of release 1.0's layout, extracted alone
 eco11-final: eco11-plan
+	$(MAKE) --no-print-directory build/signoff/eco3/report.json
 	$(MAKE) --no-print-directory -f flow/backend.mk BACKEND_STAGES=1 final FLOW_VARIANT=eco_1p1
+
+# sign-off of the ECO layout, then the own checks and hand-off views of it, apart from release 1.0's
+ECO_CONFIG = signoff/queich_usbl_eco.toml
+ECO_SIGNOFF = build/signoff/queich_usbl_eco
+.PHONY: eco11-signoff eco11-own-checks eco11-scan-hops eco11-handoff
+eco11-signoff: eco11-final
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES)
+
+ECO_CHECK_SETTINGS = CHECK_VARIANT=eco_1p1 CHECKS_OUT=build/checks/eco_1p1 SIGNOFF_CONFIG=$(ECO_CONFIG) \
+                     HANDOFF_DIR=$(CURDIR)/build/handoff_eco_1p1 \
+                     LEAD_SPEF=$(CURDIR)/$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+
+eco11-own-checks:
+	$(MAKE) --no-print-directory -j 1 own-checks $(ECO_CHECK_SETTINGS)
+
+eco11-scan-hops:
+	$(MAKE) --no-print-directory -f flow/backend.mk BACKEND_STAGES=1 scan-hops FLOW_VARIANT=eco_1p1
+
+eco11-handoff:
+	$(MAKE) --no-print-directory -j 1 handoff $(ECO_CHECK_SETTINGS)

@@ -135,12 +135,20 @@ else ifeq ($(FLOW_VARIANT),eco_1p1)
 BASE_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco3
 export ECO_PLAN := $(FLOW_ROOT)/build/eco/plan.json
 export ECO_PREFIX := eco11_
-export SIGNOFF_PARASITICS := $(FLOW_ROOT)/build/signoff/queich_usbl/parasitics
+export SIGNOFF_PARASITICS := $(FLOW_ROOT)/build/signoff/eco3/parasitics
 
 $(RESULTS)/5_4_eco.odb: SCRIPTS := $(FLOW_ROOT)/eco
 $(RESULTS)/5_4_eco.odb: $(BASE_RESULTS)/6_final.odb $(ECO_PLAN) \
                         $(call content,$(FLOW_ROOT)/eco/eco_functional.tcl $(COMMON))
 	$(call run_stage,$<,eco_functional)
+
+# shift-mode slack of the hops into and out of the new scan flops, on the ECO sign-off run's parasitics
+.PHONY: scan-hops
+scan-hops: $(RESULTS)/6_final.odb
+	cd $(FLOW_ROOT) && STAGE_IN=$< MODE_SDC=$(FLOW_ROOT)/constraints/shift.sdc \
+	  SIGNOFF_PARASITICS=$(FLOW_ROOT)/build/signoff/queich_usbl_eco/parasitics HOP_REPORT=$(REPORTS)/scan_hops.txt \
+	  HOP_FLOPS="u_core/u_host/drop_irq_enable_q* u_core/u_host/record_dropped_q*" \
+	  openroad -exit -no_init -threads 4 $(FLOW_ROOT)/eco/scan_hops.tcl
 else
 $(RESULTS)/5_3_antenna.spef: $(RESULTS)/5_3_antenna.odb $(call content,$(SCRIPTS)/extract.tcl)
 	$(call run_stage,$<,extract)

@@ -10,7 +10,7 @@ The design is described in `doc/specification.rst` (with `doc/units/`), its floo
 
 ## Release 1.0
 
-Release 1.0 is the layout `eco3` that `make signoff` builds from a clean checkout of commit `2a9a3eb`, with the hand-off views that `make handoff` builds from it (`doc/integration.rst`, Hand-off views). It is tagged `v1.0` on the commit that records it, and the commits after `2a9a3eb` up to the tag change only documents, records and the routed picture. Its figures come from run v1.0, one `make signoff` in a fresh clone of `2a9a3eb` with an empty build folder and the locked limits beside it (3 h 14 min), and its run record is `runs/final_5.rst`.
+Release 1.0 is the layout `eco3` that `make signoff` builds from a clean checkout of commit `2a9a3eb`, with the hand-off views that `make handoff` builds from it (`doc/integration.rst`, Hand-off views). Its records landed in commit `49c51f6`, and the commits between `2a9a3eb` and that one change only documents, records and the routed picture. The repository keeps no tags, so each release is named by its commit. Its figures come from run v1.0, one `make signoff` in a fresh clone of `2a9a3eb` with an empty build folder and the locked limits beside it (3 h 14 min), and its run record is `runs/final_5.rst`.
 
 - Sign-off: SIGNOFF OPEN, 28 checks passed, `lock` and `record` among them; open only `electrical` and `routing`, each on one item of the sign-off command's own (`tool:` rows, below).
 - `signoff run --release` on the same build (run v1.0 release): SIGNOFF FAIL, 28 checks passed, `lock`, `drc`, `lvs`, `slack` and `record` among them; failed only `routing` and `electrical`, on the same two `tool:` items, which `--release` does not accept as open (14:44 to 15:51, 1 h 8 min at eight threads).
@@ -20,7 +20,7 @@ Release 1.0 is the layout `eco3` that `make signoff` builds from a clean checkou
 
 ## Release 1.1 (in progress)
 
-Release 1.1 adds a dropped-record interrupt (STATUS.RECORD_DROPPED, CONTROL.DROP_IRQ_ENABLE, `doc/interface.rst`, Releases) as a functional ECO on release 1.0's layout. The frozen RTL, bench and scripts stay as 1.0 built them; `eco/` holds the RTL and bench patches, which `make eco-src` applies to a copy, and the ECO's plan and stage. It is not signed off, and `v1.1` is not tagged. Figures below come from run eco11_first, `make -f flow/backend.mk BACKEND_STAGES=1 FLOW_VARIANT=eco_1p1 final` on run v1.0's database at commit `3940281`.
+Release 1.1 adds a dropped-record interrupt (STATUS.RECORD_DROPPED, CONTROL.DROP_IRQ_ENABLE, `doc/interface.rst`, Releases) as a functional ECO on release 1.0's layout. The frozen RTL, bench and scripts stay as 1.0 built them; `eco/` holds the RTL and bench patches, which `make eco-src` applies to a copy, and the ECO's plan and stage. It is not signed off. Figures below come from run eco11_first, `make -f flow/backend.mk BACKEND_STAGES=1 FLOW_VARIANT=eco_1p1 final` on run v1.0's database at commit `3940281`.
 
 - The patched RTL passes every bench run with the patched bench, 13 of 13 including the new `drop_irq` run (204 s), and the new run fails on the 1.0 RTL. The 1.0 bench fails on the 1.1 RTL only where 1.1 changes CONTROL's read-back.
 - `eco/cone_patch.py` compares the two syntheses register by register: random patterns, then z3 on every register input behind the host interface (928 inputs). It finds three changed inputs (`irq`, the SPI transmit register's bits 5 and 11) and two new flops, and plans 85 gates to copy, reusing 34 released nets that z3 proved equal. Four nets that the random patterns alone took as equal were not.
