@@ -15,7 +15,7 @@
          if (!$value$plusargs("case=%s", case_name))
              case (test_name)
 -                "bist":  case_name = "workload";
-+                "bist", "drop_irq": case_name = "workload";
++                "bist", "drop_irq", "drop_resets": case_name = "workload";
                  default: case_name = test_name;
              endcase
          void'($value$plusargs("period_ns=%f", clk_period_ns));
@@ -60,7 +60,86 @@
          reg_read(REG_STATUS, value);
 --- a/tb/queich_runs.svh
 +++ b/tb/queich_runs.svh
-@@ -282,7 +282,7 @@
+@@ -129,6 +129,68 @@
+     bit read_finished;
+     bit scan_finished;
+ 
++    // Refused replica writes are the count that the pins drive fastest, ten in each BIST run here, so
++    // they carry the saturation of COUNTERS. A dropped burst takes about 12 ms of stream and a missed
++    // down peak at least the 384 samples (8 ms) from its up peak to the window's end, so 255 of either
++    // would take seconds, and a frame overrun needs clk below its specified rate. Those three counts
++    // are therefore not taken to 255. Each transfer of words starts once BIST_ACTIVE reads 1 and ends
++    // well inside the March, and BIST_ACTIVE read after it shows that every word was refused.
++    localparam int REFUSED_BURST = 10;
++
++    task automatic refused_burst();
++        logic [31:0] status;
++        realtime     deadline;
++        deadline = $realtime + 60000.0;
++        do
++            reg_read(REG_STATUS, status);
++        while (!status[6] && $realtime < deadline);
++        check(status[6] === 1'b1, "STATUS.BIST_ACTIVE never read 1 during BIST");
++        spi_lock();
++        for (int i = 0; i < REFUSED_BURST; i++)
++            spi_tx[i] = 32'($urandom_range(0, 65535));
++        spi_transfer({1'b1, REG_REPLICA_DATA}, REFUSED_BURST, 0, 0.0, 0);
++        spi_unlock();
++        reg_read(REG_STATUS, status);
++        check(status[6] === 1'b1, "bench: BIST ended before the refused replica writes did");
++    endtask
++
++    // counts up to 255 and stays there, across the datapath resets that BIST holds and one of CONTROL
++    task automatic refused_saturation();
++        logic [31:0] value;
++        logic [9:0]  status;
++        int          cycles;
++        int          expected;
++        int          runs;
++
++        reg_read(REG_COUNTERS, value);
++        expected = int'(value[31:24]);
++        runs = (255 - expected + REFUSED_BURST - 1) / REFUSED_BURST + 1;
++        for (int run = 0; run < runs; run++) begin
++            bist_finished = 0;
++            host_finished = 0;
++            fork
++                begin
++                    bist_run(cycles, status);
++                    bist_finished = 1;
++                end
++                begin
++                    refused_burst();
++                    host_finished = 1;
++                end
++            join_none
++            wait (bist_finished && host_finished);
++            bist_check(cycles, status, 0);
++            expected = expected + REFUSED_BURST > 255 ? 255 : expected + REFUSED_BURST;
++            reg_read(REG_COUNTERS, value);
++            check(int'(value[31:24]) == expected,
++                  $sformatf("COUNTERS refused writes is %0d after BIST run %0d with %0d refused writes each, expected %0d",
++                            value[31:24], run + 1, REFUSED_BURST, expected));
++        end
++        reg_write(REG_CONTROL, DP_RESET);
++        expect_reg(REG_COUNTERS, 32'hFF00_0000, "saturated refused writes in the datapath reset");
++        reg_write(REG_CONTROL, SEARCH_ENABLE | IRQ_ENABLE);
++    endtask
++
+     task automatic run_bist();
+         logic [31:0] value;
+         logic [9:0]  status;
+@@ -195,7 +257,9 @@
+         reg_read(REG_COUNTERS, value);
+         check(value == 32'h0100_0000, $sformatf("COUNTERS %08h after BIST, one refused write expected", value));
+         tdm_loud = 0;
++        refused_saturation();
+         bist_cut();
++        expect_reg(REG_COUNTERS, 32'h0, "after the chip reset that cut BIST");
+         tdm_mode = TDM_IDLE;
+     endtask
+ 
+@@ -282,7 +346,7 @@
              expect_reg(address, value & mask, "written value");
          end
          reg_write(REG_CONTROL, 32'hFFFF_FFFF);
@@ -69,7 +148,7 @@
          reg_write(REG_CONTROL, 32'h0);
          expect_reg(REG_CONTROL, 32'h0, "CONTROL written with zero");
  
-@@ -578,3 +578,240 @@
+@@ -578,3 +642,377 @@
          resets_one_sided_sweep(TDM_RESET);
          tdm_mode = TDM_IDLE;
      endtask
@@ -84,6 +163,7 @@
 +    localparam int          DROP_REPLAY_FRAME = 1120;
 +    localparam int          DROP_END_FRAME    = 2296;
 +    localparam int          DROP_PASSES       = 7;
++    localparam int          DROP_FILL_PASSES  = 5;
 +    localparam logic [31:0] DROP_DETECT       = 32'h0000_A001;
 +
 +    // Replays start a whole number of clk cycles apart at one phase to clk, so every replay offers its
@@ -111,16 +191,16 @@
 +        return clk_origin + real'(number) * clk_period_ns;
 +    endfunction
 +
-+    task automatic drop_stream();
-+        drop_passes_done = 0;
++    task automatic drop_stream(input int passes);
 +        tdm_case_next = DROP_FIRST_FRAME;
 +        tdm_case_done = 0;
-+        @(tdm_period_begun);
++        if (tdm_mode != TDM_STOP)
++            @(tdm_period_begun);
 +        tdm_mode = TDM_CASE;
-+        for (int pass = 1; pass <= DROP_PASSES; pass++) begin
++        for (int pass = 1; pass <= passes; pass++) begin
 +            wait (tdm_case_done);
 +            drop_passes_done = pass;
-+            if (pass == DROP_PASSES)
++            if (pass == passes)
 +                break;
 +            if (pass == 1)
 +                drop_pass_edge = clk_edge_number($realtime) + 8;
@@ -136,10 +216,11 @@
 +        end
 +    endtask
 +
-+    task automatic drop_pass_check(input int pass, input int level, input int drops);
++    // first_count is SAMPLE_COUNT before the stream
++    task automatic drop_pass_check(input int pass, input int level, input int drops, input logic [31:0] first_count);
 +        logic [31:0] value;
 +        reg_read(REG_SAMPLE_COUNT, value);
-+        check(value == 32'((DROP_END_FRAME - DROP_FIRST_FRAME) / 2 + (pass - 1) * (DROP_END_FRAME - DROP_REPLAY_FRAME) / 2),
++        check(value == first_count + 32'((DROP_END_FRAME - DROP_FIRST_FRAME) / 2 + (pass - 1) * (DROP_END_FRAME - DROP_REPLAY_FRAME) / 2),
 +              $sformatf("SAMPLE_COUNT is %0d after pass %0d of the case", value, pass));
 +        reg_read(REG_STATUS, value);
 +        check(value[4:0] == 5'(level), $sformatf("FIFO_LEVEL is %0d after pass %0d of the case, expected %0d", value[4:0], pass, level));
@@ -194,14 +275,15 @@
 +        expect_reg(REG_CONTROL, SEARCH_ENABLE | DROP_IRQ_ENABLE, "CONTROL with DROP_IRQ_ENABLE");
 +        @(posedge clk);
 +        clk_origin = $realtime;
++        drop_passes_done = 0;
 +        fork
-+            drop_stream();
++            drop_stream(DROP_PASSES);
 +        join_none
 +
 +        // four records fill the FIFO, and no drop raises irq
 +        for (int pass = 1; pass <= 4; pass++) begin
 +            wait (drop_passes_done >= pass);
-+            drop_pass_check(pass, 4 * pass, 0);
++            drop_pass_check(pass, 4 * pass, 0, 0);
 +        end
 +        reg_read(REG_STATUS, value);
 +        check(value[11] === 1'b0, $sformatf("STATUS %08h has RECORD_DROPPED set before a record was dropped", value));
@@ -211,7 +293,7 @@
 +        irq_rose_at = -1.0;
 +        drop_possible = 1;
 +        wait (drop_passes_done >= 5);
-+        drop_pass_check(5, 16, 1);
++        drop_pass_check(5, 16, 1, 0);
 +        reg_read(REG_STATUS, value);
 +        check(value[11] === 1'b1, $sformatf("STATUS %08h has RECORD_DROPPED clear after a dropped record", value));
 +        check(irq === 1'b1 && irq_rose_at > 0.0, "irq low after a dropped record with CONTROL.DROP_IRQ_ENABLE set");
@@ -260,7 +342,7 @@
 +        wait (drop_passes_done >= 6);
 +        check(irq_rose_at > 0.0 && clk_edge_number(irq_rose_at) == predicted + 1,
 +              $sformatf("irq rose at clk edge %0d after the second drop, expected %0d", clk_edge_number(irq_rose_at), predicted + 1));
-+        drop_pass_check(6, 16, 2);
++        drop_pass_check(6, 16, 2, 0);
 +        reg_read(REG_STATUS, value);
 +        check(value[11] === 1'b1, $sformatf("STATUS %08h after the read in the cycle of a drop has RECORD_DROPPED clear", value));
 +
@@ -275,7 +357,7 @@
 +        wait (drop_passes_done >= 7);
 +        check(irq === 1'b1 && irq_fell_at < 0.0,
 +              $sformatf("irq fell at clk edge %0d after a STATUS write in the cycle of the drop at %0d", clk_edge_number(irq_fell_at), predicted));
-+        drop_pass_check(7, 16, 3);
++        drop_pass_check(7, 16, 3, 0);
 +        reg_read(REG_STATUS, value);
 +        check(value[11] === 1'b1, $sformatf("STATUS %08h: a clearing write in the cycle of a drop cleared RECORD_DROPPED", value));
 +
@@ -294,21 +376,155 @@
 +        reg_read(REG_STATUS, value);
 +        check(value[11] === 1'b1 && value[4:0] == 0, $sformatf("STATUS %08h after the FIFO was read empty", value));
 +
-+        // the datapath reset clears the flag and the count, seen by the first read after it
++        // The datapath reset, set in mid-traffic, clears the flag and the count in the cycle in which the
++        // write takes effect, so irq falls one cycle later, as after a clearing write. The first read after
++        // the reset ends takes its value more than 100 clk cycles after the releasing write, because the
++        // next transfer needs its gap, its lead and a command byte, so that read is the earliest the pins allow.
 +        reg_write(REG_CONTROL, DROP_IRQ_ENABLE);
 +        check(irq === 1'b1, "irq low with DROP_IRQ_ENABLE and RECORD_DROPPED set");
-+        reg_write(REG_CONTROL, DP_RESET | DROP_IRQ_ENABLE);
-+        check(irq === 1'b0, "irq high in the datapath reset");
++        tdm_mode = TDM_TRAFFIC;
++        tdm_wait_periods(4);
++        timed_write(REG_CONTROL, DP_RESET | DROP_IRQ_ENABLE, 1'b0, lag);
++        check(lag == write_lag, $sformatf("irq fell %0d cycles after DP_RESET was set with RECORD_DROPPED set, not %0d", lag, write_lag));
++        expect_reg(REG_STATUS, 32'h0, "in the datapath reset");
++        expect_reg(REG_CONTROL, DP_RESET | DROP_IRQ_ENABLE, "in the datapath reset");
 +        reg_write(REG_CONTROL, DROP_IRQ_ENABLE);
 +        expect_reg(REG_STATUS, 32'h0, "first read after the datapath reset");
 +        expect_reg(REG_COUNTERS, 32'h0, "after the datapath reset");
 +        drop_possible = 0;
++        tdm_wait_periods(4);
++        check(irq === 1'b0, "irq high with traffic after the datapath reset cleared RECORD_DROPPED");
 +
 +        // the chip reset clears DROP_IRQ_ENABLE, read first
 +        first_read_address = REG_CONTROL;
 +        chip_reset(0.0, 1);
 +        first_read_address = REG_ID;
 +        tdm_mode = TDM_IDLE;
++    endtask
++
++    // Each reset below empties the FIFO, so it needs four new records and a fifth one dropped before it,
++    // about 70 ms of stream. That is why they stand in a run of their own beside drop_irq. The stream
++    // follows a datapath reset with the bit clock stopped, so the capture's first frame is the stream's
++    // first, as after the chip reset, and every pass offers its record where drop_irq's does.
++    task automatic drop_fill(input bit reload);
++        logic [31:0] first_count;
++        logic [31:0] value;
++        extend_watchdog(90.0e6);
++        tdm_mode = TDM_STOP;
++        #(FRAME_NS + BIT_NS);
++        drop_possible = 0;
++        reg_write(REG_CONTROL, DP_RESET | DROP_IRQ_ENABLE);
++        if (reload)
++            load_replica(0, case_replica_words);
++        reg_write(REG_THRESHOLD, 32'h0);
++        reg_write(REG_DETECT, DROP_DETECT);
++        reg_write(REG_CONTROL, SEARCH_ENABLE | DROP_IRQ_ENABLE);
++        reg_read(REG_SAMPLE_COUNT, first_count);
++        drop_passes_done = 0;
++        fork
++            drop_stream(DROP_FILL_PASSES);
++        join_none
++
++        for (int pass = 1; pass <= DROP_FILL_PASSES; pass++) begin
++            if (pass == DROP_FILL_PASSES)
++                drop_possible = 1;
++            wait (drop_passes_done >= pass);
++            if (pass < DROP_FILL_PASSES)
++                drop_pass_check(pass, 4 * pass, 0, first_count);
++            else
++                drop_pass_check(pass, 16, 1, first_count);
++        end
++        reg_read(REG_STATUS, value);
++        check(value[11] === 1'b1, $sformatf("STATUS %08h has RECORD_DROPPED clear after a dropped record", value));
++        check(irq === 1'b1, "irq low after a dropped record with CONTROL.DROP_IRQ_ENABLE set");
++    endtask
++
++    // STATUS polled while BIST runs, until BIST_ACTIVE is set and the FIFO is empty, which only the
++    // datapath hold can do here. That read must show RECORD_DROPPED clear, and irq low by its end.
++    task automatic drop_bist_watch(input realtime started);
++        logic [31:0] status;
++        realtime     deadline;
++        deadline = $realtime + 60000.0;
++        do
++            reg_read(REG_STATUS, status);
++        while (!(status[6] && status[4:0] == 0) && $realtime < deadline);
++        check(status[6] === 1'b1 && status[4:0] == 0, $sformatf("STATUS %08h: BIST never emptied the FIFO", status));
++        check(status[11] === 1'b0, $sformatf("STATUS %08h in BIST: the FIFO is empty and RECORD_DROPPED still set", status));
++        check(irq === 1'b0 && irq_fell_at > started, "irq still high in BIST's datapath reset with DROP_IRQ_ENABLE set");
++    endtask
++
++    // BIST with RECORD_DROPPED set and every lane busy. No access can be placed in the first cycle after
++    // the hold, because neither STATUS nor the TAP marks the hold's end to the cycle.
++    task automatic drop_bist();
++        logic [31:0] value;
++        logic [9:0]  status;
++        int          cycles;
++        realtime     started;
++
++        tdm_mode = TDM_TRAFFIC;
++        tdm_wait_periods(4);
++        reg_read(REG_STATUS, value);
++        check(value[11] === 1'b1 && value[4:0] == 16 && irq === 1'b1,
++              $sformatf("STATUS %08h and irq %b before BIST, RECORD_DROPPED and a full FIFO expected", value, irq));
++        started = $realtime;
++        irq_fell_at = -1.0;
++        bist_finished = 0;
++        host_finished = 0;
++        fork
++            begin
++                bist_run(cycles, status);
++                bist_finished = 1;
++            end
++            begin
++                drop_bist_watch(started);
++                host_finished = 1;
++            end
++        join_none
++        wait (bist_finished && host_finished);
++        bist_check(cycles, status, 0);
++        drop_possible = 0;
++
++        // the host registers keep their values, and irq stays low with DROP_IRQ_ENABLE set
++        expect_reg(REG_STATUS, 32'h0, "after BIST with RECORD_DROPPED set");
++        expect_reg(REG_COUNTERS, 32'h0, "after BIST with a dropped record counted");
++        expect_reg(REG_CONTROL, SEARCH_ENABLE | DROP_IRQ_ENABLE, "after BIST");
++        tdm_wait_periods(2);
++        check(irq === 1'b0, "irq high after BIST cleared RECORD_DROPPED");
++    endtask
++
++    // the chip reset with RECORD_DROPPED and DROP_IRQ_ENABLE set, STATUS read first
++    task automatic drop_chip_reset();
++        tdm_mode = TDM_TRAFFIC;
++        tdm_wait_periods(4);
++        check(irq === 1'b1, "irq low before the chip reset with RECORD_DROPPED and DROP_IRQ_ENABLE set");
++        first_read_address = REG_STATUS;
++        chip_reset(0.0, 1);
++        first_read_address = REG_ID;
++        expect_reg(REG_COUNTERS, 32'h0, "after the chip reset with a dropped record counted");
++
++        // the flag is gone, so setting the enable again leaves irq low
++        reg_write(REG_CONTROL, DROP_IRQ_ENABLE);
++        wait_clk(8);
++        check(irq === 1'b0, "irq high with DROP_IRQ_ENABLE set again after the chip reset");
++        expect_reg(REG_STATUS, 32'h0, "with DROP_IRQ_ENABLE set again after the chip reset");
++        tdm_mode = TDM_IDLE;
++    endtask
++
++    // No early return here: Verilator compiles it to a jump across drop_bist's scope, which C++ refuses.
++    task automatic run_drop_resets();
++        load_case(case_name);
++        if (case_loaded) begin
++            case_ping_count = 0;
++            case_frame_count = DROP_END_FRAME;
++            case_prologue(0);
++            @(posedge clk);
++            clk_origin = $realtime;
++
++            drop_fill(0);
++            drop_bist();
++            drop_fill(1);
++            drop_chip_reset();
++        end
 +    endtask
 --- a/tb/queich_spi.svh
 +++ b/tb/queich_spi.svh
@@ -347,11 +563,28 @@
  
      // detector states
      localparam int STATE_IDLE        = 0;
-@@ -120,6 +124,7 @@
-             "resets":     run_resets();
-             "search_off": run_search_off();
-             "spi":        run_spi();
-+            "drop_irq":   run_drop_irq();
-             default:      check(0, $sformatf("unknown test '%s'", test_name));
+@@ -113,14 +117,16 @@
+         power_on_reset();
+ 
+         case (test_name)
+-            "workload":   run_workload();
+-            "bist":       run_bist();
+-            "bearing":    run_case();
+-            "tdm_reset":  run_case();
+-            "resets":     run_resets();
+-            "search_off": run_search_off();
+-            "spi":        run_spi();
+-            default:      check(0, $sformatf("unknown test '%s'", test_name));
++            "workload":    run_workload();
++            "bist":        run_bist();
++            "bearing":     run_case();
++            "tdm_reset":   run_case();
++            "resets":      run_resets();
++            "search_off":  run_search_off();
++            "spi":         run_spi();
++            "drop_irq":    run_drop_irq();
++            "drop_resets": run_drop_resets();
++            default:       check(0, $sformatf("unknown test '%s'", test_name));
          endcase
  
+         finish_run();

@@ -1,4 +1,4 @@
-"""Writes the design file of the patched copy: every RTL and bench path moved under the copy's folder, and the bench's drop_irq run added."""
+"""Writes the design file of the patched copy: every RTL and bench path moved under the copy's folder, and the bench's drop_irq and drop_resets runs added."""
 import json
 import sys
 
@@ -15,7 +15,8 @@ def moved(path):
 design["files"] = [moved(path) for path in design["files"]]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["bench"]["inc"] = [folder if path == "." else moved(path) for path in design["bench"]["inc"]]
-if "+test=drop_irq" not in design["bench"]["plusargs"]:
-    design["bench"]["plusargs"].append("+test=drop_irq")
+for run in ["+test=drop_irq", "+test=drop_resets"]:
+    if run not in design["bench"]["plusargs"]:
+        design["bench"]["plusargs"].append(run)
 json.dump(design, sys.stdout, indent=2)
 sys.stdout.write("\n")

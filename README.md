@@ -22,7 +22,7 @@ Release 1.0 is the layout `eco3` that `make signoff` builds from a clean checkou
 
 Release 1.1 adds a dropped-record interrupt (STATUS.RECORD_DROPPED, CONTROL.DROP_IRQ_ENABLE, `doc/interface.rst`, Releases) as a functional ECO on release 1.0's layout. The frozen RTL, bench and scripts stay as 1.0 built them; `eco/` holds the RTL and bench patches, which `make eco-src` applies to a copy, and the ECO's plan and stage. It is not signed off, and `v1.1` is not tagged. Figures below come from run eco11_first, `make -f flow/backend.mk BACKEND_STAGES=1 FLOW_VARIANT=eco_1p1 final` on run v1.0's database at commit `3940281`.
 
-- The patched RTL passes every bench run with the patched bench, 13 of 13 including the new `drop_irq` run (204 s), and the new run fails on the 1.0 RTL. The 1.0 bench fails on the 1.1 RTL only where 1.1 changes CONTROL's read-back.
+- The patched RTL passes every bench run with the patched bench, 14 of 14 including the new `drop_irq` and `drop_resets` runs (341 s of runs, 125 s of them `drop_resets`), and both new runs fail on the 1.0 RTL. The 1.0 bench fails on the 1.1 RTL only where 1.1 changes CONTROL's read-back. `drop_resets` takes BIST and the chip reset with RECORD_DROPPED set, each after four new records and a dropped one, and the `bist` run takes COUNTERS 31:24 to 255. Four copies of the RTL patch with one line broken (the flag kept by the chip reset, cleared a cycle late by DP_RESET, kept by BIST's hold, and the refused count wrapping) pass the earlier bench and fail these additions.
 - `eco/cone_patch.py` compares the two syntheses register by register: random patterns, then z3 on every register input behind the host interface (928 inputs). It finds three changed inputs (`irq`, the SPI transmit register's bits 5 and 11) and two new flops, and plans 85 gates to copy, reusing 34 released nets that z3 proved equal. Four nets that the random patterns alone took as equal were not.
 - The ECO stage (`eco/eco_functional.tcl`) added 95 cells (2 scan flops, 85 gates, 8 buffers for full nets) and removed 37 dead gates and one diode, with no 1.0 cell moved. The flops joined the two shortest chains (1,373 flops each after it) 269 and 776 um from their neighbours, on leaf clock nets. 201 nets were routed again, with 0 router violations, and two rounds of diodes left no antenna net. The layout was streamed to GDS.
 - `signoff run signoff/queich_usbl_eco.toml --only frozen,equiv,goals`: `equiv` passes against the patched RTL's synthesis. `frozen` keeps pins, outline and clock tree, but fails placement on the 37 removed gates, which its exception list does not name yet. The goal of at most 300 rerouted nets, set before the run, is missed (375).
