@@ -27,17 +27,17 @@ cases:
 # The whole level from a clean checkout to GDS, then sign-off and the own checks. The next ECO round repairs
 # each layout on the sign-off command's own parasitics of it: base, then eco, then eco2, then eco3, which is the
 # layout signed off. The rounds between need only the parasitics, so the command runs its parasitics check alone
-# there; ROUND_CHECKS = all judges every round whole (about 80 minutes each).
+# there, beside the round's GDS; ROUND_CHECKS = all judges every round whole (about 80 minutes each).
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
-FINAL_OF = build/flow/results/ihp-sg13g2/queich_usbl/$(1)/6_final.gds
+ROUND = $(MAKE) --no-print-directory -f flow/backend.mk BACKEND_STAGES=1 FLOW_VARIANT=$(1)
 ROUND_CHECKS ?= parasitics
 
-# Both releases. Once release 1.0's layout is built, release 1.1's synthesis, plan, ECO stage, sign-off and
-# own checks run beside release 1.0's sign-off. Each branch runs its steps in order, and the two write no file
-# in common.
+# Both releases. Once release 1.0's last database is built, release 1.1's synthesis, plan, ECO stage, sign-off
+# and own checks run beside release 1.0's GDS, sign-off and own checks. Each branch runs its steps in order,
+# and the two write no file in common.
 .PHONY: release-1.0 release-1.1
 signoff:
-	$(MAKE) --no-print-directory -j 1 eco3-final
+	$(MAKE) --no-print-directory -j 1 eco3-layout
 	$(MAKE) --no-print-directory -j 2 release-1.0 release-1.1
 
 # the hand-off views of the signed-off layout come last, read back among the own checks
@@ -48,23 +48,39 @@ release-1.1:
 	$(MAKE) --no-print-directory -j 1 eco11-signoff eco11-scan-hops eco11-own-checks
 
 # a judged round may fail; the next round needs only its parasitics
-build/signoff/%/report.json: build/flow/results/ihp-sg13g2/queich_usbl/%/6_final.gds
+build/signoff/%/report.json: build/flow/results/ihp-sg13g2/queich_usbl/%/6_final.odb
+	$(if $(filter all,$(ROUND_CHECKS)),$(call ROUND,$*) final-gds)
 	-$(SIGNOFF_RUN) $(if $(filter all,$(ROUND_CHECKS)),,--only $(ROUND_CHECKS)) -D variant=$* --out build/signoff/$*
 	test -s build/signoff/$*/parasitics/slow_1p08V_125C.spef
 	test -s $@
 
-.PHONY: eco-final eco2-final eco3-final
-eco-final: final
-	$(MAKE) build/signoff/base/report.json
-	$(MAKE) -f flow/backend.mk BACKEND_STAGES=1 final FLOW_VARIANT=eco
+.PHONY: base-layout eco-layout eco2-layout eco3-layout eco-final eco2-final eco3-final
+base-layout: place
+	$(call ROUND,base) final-db
 
-eco2-final: eco-final
-	$(MAKE) build/signoff/eco/report.json
-	$(MAKE) -f flow/backend.mk BACKEND_STAGES=1 final FLOW_VARIANT=eco2
+eco-layout: base-layout
+	$(MAKE) --no-print-directory -j 2 round-gds-base build/signoff/base/report.json
+	$(call ROUND,eco) final-db
 
-eco3-final: eco2-final
-	$(MAKE) build/signoff/eco2/report.json
-	$(MAKE) -f flow/backend.mk BACKEND_STAGES=1 final FLOW_VARIANT=eco3
+eco2-layout: eco-layout
+	$(MAKE) --no-print-directory -j 2 round-gds-eco build/signoff/eco/report.json
+	$(call ROUND,eco2) final-db
+
+eco3-layout: eco2-layout
+	$(MAKE) --no-print-directory -j 2 round-gds-eco2 build/signoff/eco2/report.json
+	$(call ROUND,eco3) final-db
+
+round-gds-%:
+	$(call ROUND,$*) final-gds
+
+eco-final: eco-layout
+	$(call ROUND,eco) final-gds
+
+eco2-final: eco2-layout
+	$(call ROUND,eco2) final-gds
+
+eco3-final: eco3-layout
+	$(call ROUND,eco3) final-gds
 
 signoff-run: eco3-final
 	$(SIGNOFF_RUN)

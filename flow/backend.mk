@@ -71,6 +71,11 @@ route: $(RESULTS)/5_3_antenna.odb
 eco: $(RESULTS)/5_4_eco.odb
 final: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 
+# the database and the GDS apart, so that a round's GDS can be written beside the next round's parasitics
+.PHONY: final-db final-gds
+final-db: $(RESULTS)/6_final.odb
+final-gds: $(RESULTS)/6_final.gds
+
 $(RESULTS)/4_1_cts.odb: $(RESULTS)/3_place.odb $(call content,$(SCRIPTS)/cts.tcl $(COMMON))
 	$(call run_stage,$<,cts)
 
