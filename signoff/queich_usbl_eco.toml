@@ -143,8 +143,20 @@ to_ns = "power_to_ns"
 [frozen]
 start = "build/flow/results/ihp-sg13g2/queich_usbl/eco3/6_final.odb"
 keep = ["pins", "outline", "placement", "clock_tree"]
-except = ["u_core/u_host/drop_irq_enable_q*", "u_core/u_host/record_dropped_q*"]
-reason = "the ECO adds the copied cone gates, buffers and ties (eco11_*) and the two new scan flops on leaf clock nets, sweeps the dead gates of the three changed register inputs' old cones, and places filler cells again around the new cells"
+except = [
+  "u_core/u_host/drop_irq_enable_q*", "u_core/u_host/record_dropped_q*",
+  "u_core.u_host._1434_", "u_core.u_host._1435_", "u_core.u_host._1436_", "u_core.u_host._2104_",
+  "u_core.u_host._2105_", "u_core.u_host._2106_", "u_core.u_host._2107_", "u_core.u_host._2108_",
+  "u_core.u_host._2109_", "u_core.u_host._2110_", "u_core.u_host._2111_", "u_core.u_host._2112_",
+  "u_core.u_host._2113_", "u_core.u_host._2114_", "u_core.u_host._2117_", "u_core.u_host._2118_",
+  "u_core.u_host._2489_", "u_core.u_host._2490_", "u_core.u_host._2491_", "u_core.u_host._2492_",
+  "u_core.u_host._2493_", "u_core.u_host._2494_", "u_core.u_host._2495_", "u_core.u_host._2496_",
+  "u_core.u_host._2497_", "u_core.u_host._2498_", "u_core.u_host._2499_", "u_core.u_host._2500_",
+  "u_core.u_host._2501_", "u_core.u_host._2502_", "u_core.u_host._2503_", "u_core.u_host._2504_",
+  "u_core.u_host._2505_", "u_core.u_host._2506_", "u_core.u_host._2507_", "u_core.u_host._2508_",
+  "u_core.u_host._2509_",
+]
+reason = "the two new scan flops join leaf clock nets, and the 37 gates named after them are the dead parts of the old cones of the three changed register inputs (irq and bits 5 and 11 of the SPI transmit register), which the ECO stage removes. The copied cone gates and buffers (eco11_*) are added cells, and filler cells are placed again around them."
 
 [[goal]]
 figure = "cells_added"
