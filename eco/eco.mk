@@ -36,3 +36,8 @@ build/eco/plan.json: build/eco/base_flat.v build/eco/eco_1p1_flat.v $(ECO_RESULT
 
 eco11-final: eco11-plan
 	$(MAKE) --no-print-directory -f flow/backend.mk BACKEND_STAGES=1 final FLOW_VARIANT=eco_1p1
+
+# nets rerouted against release 1.0, split into the change's own, other signal, clock and supply nets
+.PHONY: eco11-rerouted
+eco11-rerouted: eco11-final
+	$(MAKE) --no-print-directory -f flow/backend.mk BACKEND_STAGES=1 rerouted-nets FLOW_VARIANT=eco_1p1

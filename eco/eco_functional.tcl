@@ -521,37 +521,35 @@ puts "FLOW-ECO-CELLS [llength $new_insts] added ([dict size $added] flops, [dict
 
 slack_line functional
 
-# wires of every net whose pins changed are built again
-puts "FLOW-ECO [unroute_changed $snapshot] nets to route again"
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
-set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
-set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
-global_route -allow_congestion -congestion_report_file $::env(REPORTS)/eco_functional_congestion.rpt
-detailed_route \
-  -output_drc $::env(REPORTS)/eco_functional_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -save_guide_updates \
-  -verbose 1
-puts "FLOW-ROUTE [detailed_route_num_drvs] violations after the functional ECO"
-set antennas [check_antennas -report_file $::env(REPORTS)/eco_functional_antenna.rpt]
-puts "FLOW-ANTENNA after the functional ECO $antennas nets"
-
-# Diodes in this session, while the global route is loaded: the antenna stage's repair_antennas on the saved
-# database crashed (signal 11) after this stage's reroute.
-for {set round 1} {$antennas > 0 && $round <= $::env(ANTENNA_ROUNDS)} {incr round} {
-  if {![repair_antennas $::env(DIODE_CELL) -ratio_margin 10]} {
-    break
+# Wires of every net whose pins changed are taken off here and built again by eco/held_route.tcl, in a session
+# that holds every other net's wires, since the detailed router here also rips up and reroutes neighbours and
+# clock trunks. The routed database is then eco/splice_routes.tcl's copy of this one.
+set wired {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    dict set wired [$net getName] 1
   }
-  require_legal "after diode insertion"
-  detailed_route \
-    -output_drc $::env(REPORTS)/eco_functional_drc_$round.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -save_guide_updates \
-    -verbose 1
-  set antennas [check_antennas -report_file $::env(REPORTS)/eco_functional_antenna_$round.rpt]
-  puts "FLOW-ANTENNA round $round after the functional ECO $antennas nets, [detailed_route_num_drvs] router violations"
 }
+puts "FLOW-ECO [unroute_changed $snapshot] nets to route again"
 
+# the list: nets that lost their wires, and new or changed nets with more than one pin
+set unrouted {}
+set before_pins [lindex $snapshot 1]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getWire] ne "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set pins [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  set changed [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne $pins}]
+  if {[dict exists $wired $name] || ($changed && [llength $pins] + [llength [$net getBTerms]] > 1)} {
+    lappend unrouted $name
+  }
+}
+set handle [open [file rootname $::env(STAGE_OUT)]_nets.txt w]
+puts $handle [join $unrouted \n]
+close $handle
+puts "FLOW-ECO [llength $unrouted] nets listed for the held route"
+
+write_def [file rootname $::env(STAGE_OUT)].def
 save_stage

@@ -131,16 +131,35 @@ $(RESULTS)/5_4_eco.odb: $(BASE_RESULTS)/6_final.odb $(SIGNOFF_PARASITICS)/slow_1
 	$(call run_stage,$<,eco_electrical)
 else ifeq ($(FLOW_VARIANT),eco_1p1)
 # Release 1.1 is a functional ECO on release 1.0's signed-off layout, planned by eco/cone_patch.py; its stage
-# script lives with the patches in eco/
+# scripts live with the patches in eco/. The ECO stage leaves the nets whose pins changed unrouted and lists
+# them, a scratch session routes them around every other net's wires, and only their wires and any new
+# diodes are copied back.
 BASE_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco3
 export ECO_PLAN := $(FLOW_ROOT)/build/eco/plan.json
 export ECO_PREFIX := eco11_
 export SIGNOFF_PARASITICS := $(FLOW_ROOT)/build/signoff/queich_usbl/parasitics
+ROUTE_NETS := $(RESULTS)/5_4_placed_nets.txt
+
+$(RESULTS)/5_4_placed.odb: SCRIPTS := $(FLOW_ROOT)/eco
+$(RESULTS)/5_4_placed.odb: $(BASE_RESULTS)/6_final.odb $(ECO_PLAN) \
+                           $(call content,$(FLOW_ROOT)/eco/eco_functional.tcl $(COMMON))
+	$(call run_stage,$<,eco_functional)
+
+$(RESULTS)/5_4_held.odb: SCRIPTS := $(FLOW_ROOT)/eco
+$(RESULTS)/5_4_held.odb: $(RESULTS)/5_4_placed.odb \
+                         $(call content,$(FLOW_ROOT)/eco/held_route.tcl $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/config.mk)
+	$(call run_stage,$(RESULTS)/5_4_placed.def,held_route,ROUTE_NETS=$(ROUTE_NETS))
 
 $(RESULTS)/5_4_eco.odb: SCRIPTS := $(FLOW_ROOT)/eco
-$(RESULTS)/5_4_eco.odb: $(BASE_RESULTS)/6_final.odb $(ECO_PLAN) \
-                        $(call content,$(FLOW_ROOT)/eco/eco_functional.tcl $(COMMON))
-	$(call run_stage,$<,eco_functional)
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_4_held.odb $(call content,$(FLOW_ROOT)/eco/splice_routes.tcl $(FLOW_DIR)/scripts/load.tcl)
+	$(call run_stage,$(RESULTS)/5_4_placed.odb,splice_routes,ROUTE_NETS=$(ROUTE_NETS) ROUTED_DB=$<)
+
+# nets whose wires differ from release 1.0's, for the run record; fails on any net outside the listed ones
+.PHONY: rerouted-nets
+rerouted-nets: $(RESULTS)/6_final.odb
+	@mkdir -p $(REPORTS)
+	set -o pipefail; cd $(FLOW_ROOT) && BEFORE_DB=$(BASE_RESULTS)/6_final.odb AFTER_DB=$< ROUTE_NETS=$(ROUTE_NETS) \
+	  openroad -exit -no_init $(FLOW_ROOT)/eco/rerouted_nets.tcl | grep "^rerouted_nets:" | tee $(REPORTS)/rerouted_nets.txt
 else
 $(RESULTS)/5_3_antenna.spef: $(RESULTS)/5_3_antenna.odb $(call content,$(SCRIPTS)/extract.tcl)
 	$(call run_stage,$<,extract)
