@@ -550,6 +550,9 @@ set handle [open [file rootname $::env(STAGE_OUT)]_nets.txt w]
 puts $handle [join $unrouted \n]
 close $handle
 puts "FLOW-ECO [llength $unrouted] nets listed for the held route"
+set handle [open [file rootname $::env(STAGE_OUT)]_cells.txt w]
+puts $handle [join [lmap inst $new_insts {$inst getName}] \n]
+close $handle
 
 write_def [file rootname $::env(STAGE_OUT)].def
 save_stage

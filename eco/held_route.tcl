@@ -26,6 +26,28 @@ foreach name [split [string trim [read $handle]] \n] {
 }
 close $handle
 
+# cells that the ECO placed, which may move here
+set movable {}
+if {[info exists ::env(ROUTE_CELLS)]} {
+  set handle [open $::env(ROUTE_CELLS)]
+  foreach name [split [string trim [read $handle]] \n] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      stage_fail "no cell $name in [file tail $::env(STAGE_IN)]"
+    }
+    lappend movable $inst
+  }
+  close $handle
+}
+
+# Every placed cell is locked, since a held net's wires end on its pins. A new cell is freed only to move off
+# a held wire.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
 # held nets
 set held {}
 set open_nets {}
@@ -60,10 +82,7 @@ set_global_routing_layer_adjustment Metal3 $::env(GRT_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(GRT_ADJUST_UPPER)
 global_route -allow_congestion -congestion_report_file $::env(REPORTS)/held_route_congestion.rpt
 
-# Each held wire becomes special wires of the same shapes. A shape type other than NONE keeps the detailed
-# router from extending each box by half a width at both ends. The path iterator leaves out the router's
-# patches (RECT), so those come from the decoder.
-# held shapes on Metal1 and Metal2 and their vias, by 10 um column, for the diodes' pin access below
+# held shapes on Metal1 and Metal2 and their vias, by 10 um column, for the pin access check below
 set column [um 10]
 set held_boxes {}
 proc index_box { box } {
@@ -72,6 +91,9 @@ proc index_box { box } {
   }
 }
 
+# Each held wire becomes special wires of the same shapes. A shape type other than NONE keeps the detailed
+# router from extending each box by half a width at both ends. The path iterator leaves out the router's
+# patches (RECT), so those come from the decoder.
 proc hold_wire { net } {
   set wire [$net getWire]
   set swire [odb::dbSWire_create $net ROUTED]
@@ -146,14 +168,14 @@ proc route { name } {
   return [detailed_route_num_drvs]
 }
 
-# A diode whose pin lies under a held wire leaves a short that the router cannot clear, since it never moves a
-# held wire. Each new diode with a held Metal1 or Metal2 shape within 0.3 um of its pin moves, before the
+# A pin under a held wire leaves a short that the router cannot clear, since it never moves a held wire. A new
+# cell or diode with a held Metal1 or Metal2 shape within 0.3 um of a signal pin moves, before the detailed
 # router sees it, to the nearest free site, kept off its old one by a placement blockage. The router keeps what
 # it has seen within a session, so a diode moved after routing kept its short.
 proc covered { inst } {
   set margin [um 0.3]
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
       continue
     }
     set pin [$iterm getBBox]
@@ -176,11 +198,12 @@ proc covered { inst } {
   return 0
 }
 
-proc place_new_diodes {} {
+proc place_clear { insts } {
+  set count 0
   for {set pass 1} {$pass <= 5} {incr pass} {
     set moved {}
-    foreach inst [[top_block] getInsts] {
-      if {![dict exists $::existing [$inst getName]] && [covered $inst]} {
+    foreach inst $insts {
+      if {[covered $inst]} {
         set box [$inst getBBox]
         odb::dbBlockage_create [top_block] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
         $inst setPlacementStatus PLACED
@@ -188,15 +211,26 @@ proc place_new_diodes {} {
       }
     }
     if {![llength $moved]} {
-      return
+      return $count
     }
     detailed_placement
     foreach inst $moved {
       $inst setPlacementStatus FIRM
-      puts "FLOW-DIODE [$inst getName] moved to [$inst getLocation]"
+      puts "FLOW-MOVE [$inst getName] to [$inst getLocation]"
     }
+    incr count [llength $moved]
   }
-  puts "FLOW-DIODE some new diodes still lie under held wires"
+  set left [lmap inst $insts {expr {[covered $inst] ? [$inst getName] : [continue]}}]
+  puts "FLOW-MOVE [llength $left] cells still under held wires: $left"
+  return $count
+}
+
+# the new cells move inside an incremental global route, which follows them
+if {[llength $movable]} {
+  global_route -start_incremental
+  set count [place_clear $movable]
+  global_route -end_incremental -congestion_report_file $::env(REPORTS)/held_route_congestion_moved.rpt
+  puts "FLOW-MOVE $count of [llength $movable] new cells moved off held wires"
 }
 
 set violations [route held_route_drc]
@@ -204,21 +238,15 @@ puts "FLOW-ROUTE $violations violations on the listed nets"
 set antennas [check_antennas -report_file $::env(REPORTS)/held_route_antenna.rpt]
 puts "FLOW-ANTENNA $antennas nets"
 
-# Diodes go only into free sites: every placed cell is locked first, since a held net's wires end on its pins.
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
 for {set round 1} {$antennas > 0 && $round <= $::env(ANTENNA_ROUNDS)} {incr round} {
-  set existing {}
+  set before {}
   foreach inst [$block getInsts] {
-    dict set existing [$inst getName] 1
+    dict set before [$inst getName] 1
   }
   if {![repair_antennas $::env(DIODE_CELL) -ratio_margin 10]} {
     break
   }
-  place_new_diodes
+  place_clear [lmap inst [$block getInsts] {expr {[dict exists $before [$inst getName]] ? [continue] : $inst}}]
   set violations [route held_route_drc_$round]
   set antennas [check_antennas -report_file $::env(REPORTS)/held_route_antenna_$round.rpt]
   puts "FLOW-ANTENNA round $round $antennas nets, $violations router violations"

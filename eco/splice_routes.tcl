@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] .. flow scripts load.tcl]
+source [file join [file dirname [info script]] .. flow scripts backend.tcl]
 
 # The listed nets' wires and any new antenna diodes come over from the held route's scratch database. Every
 # other net keeps the wires it has here.
@@ -16,8 +16,18 @@ foreach name [split [string trim [read $handle]] \n] {
 }
 close $handle
 
-# same cells in the same places, new diodes apart
+set movable {}
+if {[info exists ::env(ROUTE_CELLS)]} {
+  set handle [open $::env(ROUTE_CELLS)]
+  foreach name [split [string trim [read $handle]] \n] {
+    dict set movable $name 1
+  }
+  close $handle
+}
+
+# same cells in the same places, but for new diodes and the new cells that the held route moved
 set diodes {}
+set moved 0
 foreach inst [$routed getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -33,9 +43,16 @@ foreach inst [$routed getInsts] {
     lappend diodes $inst
     continue
   }
-  if {[[$target getMaster] getName] ne $master || [$target getLocation] ne [$inst getLocation]
-      || [$target getOrient] ne [$inst getOrient]} {
+  if {[[$target getMaster] getName] ne $master} {
     stage_fail "$name differs between the held route and the patched database"
+  }
+  if {[$target getLocation] ne [$inst getLocation] || [$target getOrient] ne [$inst getOrient]} {
+    if {![dict exists $movable $name]} {
+      stage_fail "$name moved in the held route"
+    }
+    $target setOrient [$inst getOrient]
+    $target setLocation {*}[$inst getLocation]
+    incr moved
   }
 }
 if {[llength [$block getInsts]] != [llength [$routed getInsts]]} {
@@ -54,7 +71,7 @@ foreach inst $diodes {
     [$target findITerm [[$iterm getMTerm] getName]] connect [$block findNet [$net getName]]
   }
 }
-puts "FLOW-SPLICE [llength $diodes] antenna diodes added"
+puts "FLOW-SPLICE [llength $diodes] antenna diodes added, $moved new cells moved"
 
 proc pin_list { net } {
   set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
@@ -202,6 +219,8 @@ if {$copied != [dict size $listed]} {
 }
 puts "FLOW-SPLICE $copied nets copied"
 
+# The scratch session cannot judge placement, since its held wires block every cell's layers.
+require_legal "after the splice"
 global_connect
 require_supply_pins "after the splice"
 

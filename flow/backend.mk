@@ -139,6 +139,7 @@ export ECO_PLAN := $(FLOW_ROOT)/build/eco/plan.json
 export ECO_PREFIX := eco11_
 export SIGNOFF_PARASITICS := $(FLOW_ROOT)/build/signoff/queich_usbl/parasitics
 ROUTE_NETS := $(RESULTS)/5_4_placed_nets.txt
+ROUTE_CELLS := $(RESULTS)/5_4_placed_cells.txt
 
 $(RESULTS)/5_4_placed.odb: SCRIPTS := $(FLOW_ROOT)/eco
 $(RESULTS)/5_4_placed.odb: $(BASE_RESULTS)/6_final.odb $(ECO_PLAN) \
@@ -148,11 +149,11 @@ $(RESULTS)/5_4_placed.odb: $(BASE_RESULTS)/6_final.odb $(ECO_PLAN) \
 $(RESULTS)/5_4_held.odb: SCRIPTS := $(FLOW_ROOT)/eco
 $(RESULTS)/5_4_held.odb: $(RESULTS)/5_4_placed.odb \
                          $(call content,$(FLOW_ROOT)/eco/held_route.tcl $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/config.mk)
-	$(call run_stage,$(RESULTS)/5_4_placed.def,held_route,ROUTE_NETS=$(ROUTE_NETS))
+	$(call run_stage,$(RESULTS)/5_4_placed.def,held_route,ROUTE_NETS=$(ROUTE_NETS) ROUTE_CELLS=$(ROUTE_CELLS))
 
 $(RESULTS)/5_4_eco.odb: SCRIPTS := $(FLOW_ROOT)/eco
-$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_4_held.odb $(call content,$(FLOW_ROOT)/eco/splice_routes.tcl $(FLOW_DIR)/scripts/load.tcl)
-	$(call run_stage,$(RESULTS)/5_4_placed.odb,splice_routes,ROUTE_NETS=$(ROUTE_NETS) ROUTED_DB=$<)
+$(RESULTS)/5_4_eco.odb: $(RESULTS)/5_4_held.odb $(call content,$(FLOW_ROOT)/eco/splice_routes.tcl $(COMMON))
+	$(call run_stage,$(RESULTS)/5_4_placed.odb,splice_routes,ROUTE_NETS=$(ROUTE_NETS) ROUTE_CELLS=$(ROUTE_CELLS) ROUTED_DB=$<)
 
 # nets whose wires differ from release 1.0's, for the run record; fails on any net outside the listed ones
 .PHONY: rerouted-nets
