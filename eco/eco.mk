@@ -58,3 +58,8 @@ eco11-scan-hops:
 
 eco11-handoff:
 	$(MAKE) --no-print-directory -j 1 handoff $(ECO_CHECK_SETTINGS)
+
+# nets rerouted against release 1.0, split into the change's own, other signal, clock and supply nets
+.PHONY: eco11-rerouted
+eco11-rerouted: eco11-final
+	$(MAKE) --no-print-directory -f flow/backend.mk BACKEND_STAGES=1 rerouted-nets FLOW_VARIANT=eco_1p1
