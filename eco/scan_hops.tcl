@@ -9,7 +9,7 @@ foreach corner $::env(CORNERS) {
 }
 
 # the ECO's scan flops, the hop into each and the hop out of it
-set flops [get_cells -filter "is_sequential" $::env(HOP_FLOPS)]
+set flops [get_cells -filter "ref_name =~ sg13g2_sdf*" $::env(HOP_FLOPS)]
 if {[llength $flops] == 0} {
   puts "scan_hops: FAIL no flop matches $::env(HOP_FLOPS)"
   exit 1
