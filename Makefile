@@ -27,18 +27,22 @@ cases:
 # The whole level from a clean checkout to GDS, then sign-off and the own checks. The next ECO round repairs
 # each layout on the sign-off command's own parasitics of it: base, then eco, then eco2, then eco3, which is the
 # layout signed off. The rounds between need only the parasitics, so the command runs its parasitics check alone
-# there, beside the round's GDS; ROUND_CHECKS = all judges every round whole (about 80 minutes each).
+# there, and their GDS is written later beside the sign-off; ROUND_CHECKS = all judges every round whole (about
+# 80 minutes each).
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 ROUND = $(MAKE) --no-print-directory -f flow/backend.mk BACKEND_STAGES=1 FLOW_VARIANT=$(1)
 ROUND_CHECKS ?= parasitics
 
 # Both releases. Once release 1.0's last database is built, release 1.1's synthesis, plan, ECO stage, sign-off
-# and own checks run beside release 1.0's GDS, sign-off and own checks. Each branch runs its steps in order,
-# and the two write no file in common.
-.PHONY: release-1.0 release-1.1
+# and own checks run beside release 1.0's GDS, sign-off and own checks, and beside the earlier rounds' GDS.
+# Each branch runs its steps in order, and no two write a file in common.
+.PHONY: release-1.0 release-1.1 rounds-gds
 signoff:
 	$(MAKE) --no-print-directory -j 1 eco3-layout
-	$(MAKE) --no-print-directory -j 2 release-1.0 release-1.1
+	$(MAKE) --no-print-directory -j 3 release-1.0 release-1.1 rounds-gds
+
+rounds-gds:
+	$(MAKE) --no-print-directory -j 1 round-gds-base round-gds-eco round-gds-eco2
 
 # the hand-off views of the signed-off layout come last, read back among the own checks
 release-1.0:
@@ -59,24 +63,26 @@ base-layout: place
 	$(call ROUND,base) final-db
 
 eco-layout: base-layout
-	$(MAKE) --no-print-directory -j 2 round-gds-base build/signoff/base/report.json
+	$(MAKE) --no-print-directory build/signoff/base/report.json
 	$(call ROUND,eco) final-db
 
 eco2-layout: eco-layout
-	$(MAKE) --no-print-directory -j 2 round-gds-eco build/signoff/eco/report.json
+	$(MAKE) --no-print-directory build/signoff/eco/report.json
 	$(call ROUND,eco2) final-db
 
 eco3-layout: eco2-layout
-	$(MAKE) --no-print-directory -j 2 round-gds-eco2 build/signoff/eco2/report.json
+	$(MAKE) --no-print-directory build/signoff/eco2/report.json
 	$(call ROUND,eco3) final-db
 
 round-gds-%:
 	$(call ROUND,$*) final-gds
 
 eco-final: eco-layout
+	$(call ROUND,base) final-gds
 	$(call ROUND,eco) final-gds
 
 eco2-final: eco2-layout
+	$(call ROUND,eco) final-gds
 	$(call ROUND,eco2) final-gds
 
 eco3-final: eco3-layout
