@@ -101,6 +101,29 @@ Lengths, lockup latches and segments were traced in the netlist of the ``eco3`` 
 
 A full load or unload therefore takes 1,373 shift clocks, 68.65 us at 20 MHz.
 
+Release 1.1 adds two host interface flops by ECO (``u_core/u_host/drop_irq_enable_q`` and ``u_core/u_host/record_dropped_q``), each as a scan flop on a leaf net of ``clk``. The ECO stage puts each into one of the shortest chains, ahead of the nearest flop on the same clock. After it, chains 0, 1, 3, 4 and 5 hold 1,373 flops and chain 2 holds 1,372, so a load still takes 1,373 shift clocks. No lockup latch was added.
+
+.. list-table:: Scan hops added in release 1.1 (run eco11_held)
+   :header-rows: 1
+
+   * - Chain
+     - Hop
+     - Length
+     - ``shift`` setup, slow
+     - ``shift`` hold, fast
+   * - 5
+     - ``u_corr_ctrl/slot[1]`` to ``drop_irq_enable_q``, then to ``u_corr_ctrl/rep_wr_slot``
+     - 268.8 um to the next flop
+     - +48.538 ns, +48.276 ns
+     - +0.263 ns, +0.310 ns
+   * - 4
+     - ``u_beamformer/acc_q_q[2]`` to ``record_dropped_q``, then to ``u_beamformer/product_select_q``
+     - 804.1 um to the next flop
+     - +48.346 ns, +47.703 ns
+     - +0.217 ns, +0.408 ns
+
+Lengths are Manhattan distances between cell centres. The slacks come from ``make eco11-scan-hops`` on the ECO sign-off run's parasitics. ``make scan-shift`` with ``CHECK_VARIANT=eco_1p1`` shifts through all six chains of the ECO layout in 2,815 cycles (run eco11_held).
+
 Tester timing
 ~~~~~~~~~~~~~
 

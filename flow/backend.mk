@@ -59,7 +59,7 @@ define run_stage
 	@mkdir -p $(LOGS) $(REPORTS) $(RESULTS)
 	@echo "stage $(2): $(notdir $(1)) -> $(notdir $@)"
 	@cd $(FLOW_ROOT) && STAGE_IN=$(1) STAGE_OUT=$@ $(3) /usr/bin/time -f "FLOW-TIME $(2) %e s %M kB" \
-	  openroad -exit -no_init -threads $(NUM_CORES) \
+	  openroad -exit -no_init -threads $(or $(STAGE_THREADS),$(NUM_CORES)) \
 	  $(SCRIPTS)/$(2).tcl > $(stage_log) 2>&1 || { tail -25 $(stage_log); exit 1; }
 	@! grep -E "^\[(WARNING|ERROR) STA-[0-9]+\].*not found" $(stage_log)
 	@grep -E "^FLOW-" $(stage_log) || true
@@ -92,6 +92,9 @@ $(RESULTS)/4_4_capture.odb: $(RESULTS)/4_3_shift.odb $(call content,$(SCRIPTS)/t
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_4_capture.odb $(call content,$(SCRIPTS)/route_global.tcl $(COMMON))
 	$(call run_stage,$<,route_global)
 
+# Detailed routing of base at 14 threads gave wires identical to those at 8 (run r10b), so it takes the cores
+# that nothing else uses while it runs.
+$(RESULTS)/5_2_route.odb: STAGE_THREADS = 14
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb $(call content,$(SCRIPTS)/route.tcl $(COMMON))
 	$(call run_stage,$<,route)
 
