@@ -308,6 +308,41 @@ The GDS read back with the single top cell ``queich_usbl``, 2,822.000 x 2,822.00
 
 ``make pinout`` writes the pinout document from the same database, and ``make scan-chains`` lists the chain segments that the test document gives.
 
+Release 1.1
+-----------
+
+Release 1.1 is the layout ``eco_1p1``, a functional ECO on release 1.0's ``eco3`` that adds STATUS.RECORD_DROPPED and CONTROL.DROP_IRQ_ENABLE (interface specification, Releases). Pads, pinout, outline, power grid, clock tree and every 1.0 cell's place are those of release 1.0, so the sections above hold for both releases except where the table below differs. A host tells the two apart by writing CONTROL bit 5 and reading it back. Figures come from run eco11_held and its sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 (run r10b)
+     - Release 1.1 (run eco11_held)
+   * - registers and scan chains
+     - 8,235 flops, chains of 1,373 x 3 and 1,372 x 3
+     - 8,237 flops, chains of 1,373 x 5 and 1,372 x 1
+   * - placed cells
+     - 58,074
+     - 58,135 (95 added with 4 diodes, 37 gates and 1 diode removed)
+   * - worst setup and hold, every mode and corner
+     - +0.142 ns, +0.101 ns
+     - +0.142 ns, +0.101 ns
+   * - power at the workload's window
+     - 52.54 mW
+     - 52.56 mW
+   * - static IR drop, VDD and VSS
+     - 0.344%, 0.276%
+     - 0.344%, 0.277%
+   * - DRC with density, LVS, antennas
+     - none, clean, none
+     - none, clean, none
+   * - hand-off views
+     - ``build/handoff`` (``make handoff``)
+     - ``build/handoff_eco_1p1`` (``make eco11-handoff``)
+
+``make eco11-handoff`` builds the same views of ``eco_1p1`` in ``build/handoff_eco_1p1``, from the ECO sign-off run in ``build/signoff/queich_usbl_eco``, after the same checksum test. ``make eco11-own-checks`` read them back: OpenROAD gave the ECO sign-off run's worst setup and hold in all four modes at all three corners with no difference (``func`` slow setup +0.1418 ns), and KLayout found the single top cell of 2,822.000 um square (run eco11_held).
+
 Open items
 ----------
 

@@ -95,12 +95,74 @@ After the held route the two hops are 268.8 and 804.1 um long (Manhattan distanc
 Release 1.0 and release 1.1
 ---------------------------
 
-@@TABLE@@
+.. list-table:: Sign-off figures of ``eco3`` (run r10b) and ``eco_1p1`` (run eco11_held)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - worst setup, every mode and corner
+     - +0.142 ns
+     - +0.142 ns
+   * - setup, func slow
+     - +0.142 ns
+     - +0.142 ns
+   * - setup, shift slow
+     - +16.979 ns
+     - +16.996 ns
+   * - setup, capture slow
+     - +2.967 ns
+     - +2.967 ns
+   * - worst hold, every mode and corner
+     - +0.101 ns
+     - +0.101 ns
+   * - hold, func fast
+     - +0.101 ns
+     - +0.101 ns
+   * - hold, shift fast
+     - +0.101 ns
+     - +0.101 ns
+   * - clock slew
+     - 124.2 ps
+     - 124.2 ps
+   * - IR drop, VDD
+     - 0.344%
+     - 0.344%
+   * - power at the workload
+     - 52.54 mW
+     - 52.56 mW
+   * - DRC markers
+     - 0
+     - 0
+   * - router violations
+     - 0
+     - 0
+   * - placed cells
+     - 58,074
+     - 58,135
+   * - registers
+     - 8,235
+     - 8,237
+   * - vias
+     - 431,920
+     - 432,533
+   * - mutants, all / control
+     - 90% / 85%
+     - 90% / 85%
+   * - line and branch coverage
+     - 98.2% / 95.6%
+     - 98.5% / 96.0%
+
+The ECO sign-off run (``signoff run signoff/queich_usbl_eco.toml -j 8``, 03:54 to 06:02) passed 28 checks, among them ``lock``, ``frozen`` (5 of 5), ``equiv``, ``goals`` (``cells_added`` 95 of at most 120, ``nets_rerouted`` 238 of at most 300), ``slack`` (84 items), ``drc`` with density, ``lvs``, ``antenna``, ``ir``, ``power``, ``gatesim`` (18 of 18, every run of the 1.1 bench from four starts on both netlists), ``coverage`` and ``mutants``. It ended in SIGNOFF FAIL on three checks:
+
+- ``electrical`` and ``routing`` failed on exactly the two items of release 1.0's ``tool:`` rows. The ECO's own rows for them were committed to ``signoff/pending`` a minute after the run had read the file. ``--only electrical,routing`` on the same layout afterwards read them and ended in OPEN on both.
+- ``record`` found no row for ``queich_usbl_eco`` in ``runs/signoff.csv``, because this first whole run of the configuration ran without ``--record``.
+
 
 Bench of release 1.1
 --------------------
 
-The bench patch adds the cases that the first 1.1 bench left out. ``drop_irq`` now sets DP_RESET in mid-traffic with RECORD_DROPPED set and expects irq to fall one cycle after the write. A new run, ``drop_resets``, fills the FIFO again and drops a record before a BIST run and before a chip reset of minimum length. It expects the BIST hold to clear the flag and the first SPI access after the chip reset to read STATUS as 0. The ``bist`` run takes COUNTERS 31:24 to 255 with 27 BIST runs of refused replica writes, and holds it there across a datapath reset. Each case fails on a copy of the RTL patch with one line broken that the earlier bench passed.
+The bench patch adds the cases that the first 1.1 bench left out. ``drop_irq`` now sets DP_RESET in mid-traffic with RECORD_DROPPED set and expects irq to fall one cycle after the write. A new run, ``drop_resets``, fills the FIFO again and drops a record before a BIST run and before a chip reset of minimum length. It expects the BIST hold to clear the flag and the first SPI access after the chip reset to read STATUS as 0. The ``bist`` run takes COUNTERS 31:24 to 255 with 27 BIST runs of refused replica writes, and holds it there across a datapath reset. Each case fails on a copy of the RTL patch with one line broken, and the first four of those copies pass the earlier bench.
 
 .. list-table:: Broken copies of the RTL patch
    :header-rows: 1
@@ -125,11 +187,64 @@ Build time
 
 Each stage times itself (``FLOW-TIME`` in its log). Run r10b's stages on this machine, at eight threads a stage, are below beside the times reported for a ``make signoff`` of ``49c51f6`` on another machine of this kind (run slowbuild, 7 h 15 min to its sign-off verdict).
 
-@@TIMES@@
+.. list-table:: Stage times, run r10b on this machine against run slowbuild
+   :header-rows: 1
 
-Two changes of the Makefile came out of these times, and neither changes a stage's inputs. A round's GDS (10 s to stream, 20 s of tiles, about 300 s of the kit's fill, about 200 s of metal bars) is not read by the next round. It now runs beside that round's parasitics-only sign-off run, which reads only the database (about 330 s). Once ``eco3``'s database exists, release 1.1's synthesis, plan, parasitics of ``eco3``, ECO stage and sign-off run beside release 1.0's GDS, sign-off and own checks. The longest stages, detailed routing and antenna repair, were left as they are, since any change there would change release 1.0's layout.
+   * - Step
+     - Run r10b
+     - Run slowbuild
+   * - synthesis to detailed placement of ``base``
+     - 6.4 min
+     - not reported
+   * - ``route`` (detailed routing of ``base``)
+     - 1,116 s
+     - 2,396 s
+   * - ``antenna`` (three rounds of diodes and detailed routing)
+     - 845 s
+     - 1,693 s
+   * - ``base`` from the start to its database, and to its GDS
+     - 55 min, 64 min
+     - about 2 h 10 min
+   * - a round's GDS (stream, tiles, the kit's fill, metal bars)
+     - 9 min (13, 18 to 20, 293 to 325 and 196 to 214 s)
+     - not reported
+   * - a round's parasitics-only sign-off run
+     - about 2.5 min
+     - not reported
+   * - round ``eco``, ``eco2``, ``eco3``, stages only
+     - 28, 13 and 15 min (``antenna_after_eco`` 862, 266 and 526 s)
+     - about 55 min each, GDS and parasitics included
+   * - release 1.0's sign-off run (``-j 8``)
+     - 75 min (``drc`` 4,501 s, ``mutants`` 4,285 s, ``gatesim`` 3,868 s), beside the ECO runs
+     - 2 h 3 min (``drc`` 7,352 s)
+   * - release 1.0's own checks and hand-off views
+     - 9 min
+     - had not ended when that session stopped
+   * - release 1.1's ECO, synthesis to GDS (run eco11_held)
+     - 17.7 min (``held_route`` 316 s)
+     - not run
+   * - release 1.1's sign-off run (``-j 8``)
+     - 2 h 8 min (``gatesim`` 7,673 s, ``mutants`` 7,265 s, ``drc`` 4,957 s), the first 24 min beside release 1.0's own checks
+     - not run
+
+Run r10b's release 1.0 took 3 h 56 min from the clone to its hand-off views, with the ECO work beside it from 02:45. The stages of the same content ran about 2.1 times as long on the machine of run slowbuild.
+
+Three changes came out of these times, and none changes a stage's inputs.
+
+- A round's GDS is not read by the next round, whose parasitics-only sign-off run reads only the database. In run r10b each GDS ran beside that run, and the next round still waited about 6.5 min for the GDS. ``make signoff`` now writes ``base``, ``eco`` and ``eco2``'s GDS in a branch of their own beside both releases' sign-off.
+- Once ``eco3``'s database exists, release 1.0's GDS, sign-off, own checks and hand-off views run beside release 1.1's synthesis, plan, parasitics of ``eco3``, ECO stage, sign-off and own checks. The ECO stage reads ``eco3``'s parasitics from a parasitics-only run, so it need not wait for release 1.0's whole sign-off.
+- Detailed routing of ``base`` now runs at 14 threads. The ``route`` stage at 14 threads on run r10b's global route gave exactly its wiring at 8 threads: 0 of 57,182 nets differ (``eco/rerouted_nets.tcl``) and both have 428,191 vias. That run shared the machine at low priority, so its time (1,561 s) says nothing of the gain. The other stages stay at 8 threads, since only this one was compared.
+
+The content stamps are now written through a temporary file named by process, so that two branches can check one stamp at once. The longest stages, detailed routing and antenna repair, were otherwise left as they are, since any change of their settings would change release 1.0's layout.
 
 What failed or went unchecked
 -----------------------------
 
-@@OPEN@@
+- The ECO sign-off run ended in SIGNOFF FAIL: ``electrical`` and ``routing`` on the two ``tool:`` items, whose ECO rows it had not read, and ``record``, for want of a row written by ``--record``. ``signoff/pending`` lists ``record`` for the ECO until a whole run with ``--record`` writes its row.
+- ``make signoff`` of both releases in one command from a clean checkout has not run. Run r10b built release 1.0 in two parts, and release 1.1 ran by its own targets in other work trees. The final arrangement of the Makefile (round GDS in a branch of its own, detailed routing at 14 threads) has not run as a whole.
+- ``signoff run --release`` has not run on the ECO layout.
+- The two ``tool:`` items of release 1.0 stay open in both releases.
+- On a machine that runs stages 2.1 times as long as this one, as run slowbuild's did, release 1.1's sign-off alone would take over four hours, so a build of both releases would still not fit in six hours there. The gate-level runs of the 1.1 bench are most of that time.
+- The bench takes 334 to 341 s against 40 s. ``drop_irq``'s DP_RESET timing check assumes that the reset starts in the cycle in which the CONTROL write takes effect, which the specification implies but does not state.
+- The held route moved 77 of the 95 new cells by a few microns, so the ECO stage's printed hop lengths are those before the move; the lengths above are measured on the final database.
+- The layouts of run v1.0 were not compared shape by shape with run r10b's, since that machine is gone; the vias of ``base``'s detailed route and the wire segments of ``eco3`` are the same counts.

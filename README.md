@@ -6,7 +6,7 @@ Queich-USBL is a 16-channel USBL positioning and telemetry burst receiver in IHP
 
 The design is described in `doc/specification.rst` (with `doc/units/`), its floorplan, pads, power grid and clock trees in `doc/floorplan.rst`, its ports and registers in `doc/interface.rst`, and the review of the plan in `doc/design_review.rst`. The pinout, the test modes with the BIST procedure, and the notes for integration are in `doc/pinout.rst`, `doc/test.rst` and `doc/integration.rst`.
 
-**The chip is not signed off: the sign-off run ends in SIGNOFF OPEN.** The layout `eco3` of release 1.0, routed with no router violation and streamed to GDS with seal ring and fill, passes 28 checks of the sign-off command: timing in all four modes at the slow, typical and fast corners, clocks, DRC with density, LVS, IR drop, power, grid, antennas, the gate-level bench, coverage and mutants. The two checks left open, `electrical` and `routing`, fail only on items listed in `signoff/pending` as the command's own (`tool:`): the two tri-state pads' capacitance and the pads' TopMetal2 bond openings. Own checks stand in for them, as below.
+**The chip is not signed off: release 1.0's sign-off run ends in SIGNOFF OPEN, and release 1.1's in SIGNOFF FAIL on the same two `tool:` items and its missing `record` row (below).** The layout `eco3` of release 1.0, routed with no router violation and streamed to GDS with seal ring and fill, passes 28 checks of the sign-off command: timing in all four modes at the slow, typical and fast corners, clocks, DRC with density, LVS, IR drop, power, grid, antennas, the gate-level bench, coverage and mutants. The two checks left open, `electrical` and `routing`, fail only on items listed in `signoff/pending` as the command's own (`tool:`): the two tri-state pads' capacitance and the pads' TopMetal2 bond openings. Own checks stand in for them, as below.
 
 ## Release 1.0
 
@@ -18,15 +18,19 @@ Release 1.0 is the layout `eco3` that `make signoff` builds from a clean checkou
 - Open, with their stand-ins: the tri-state pads' load (the constraints' exact 10 pF board load) and the pads' TopMetal2 openings (`make wire-layers`), both the command's own items; the bench time (109 s against 40 s).
 - The layout is not the same as run padcut's (final_4): detailed routing of `base` differs by 8 vias, and the ECO rounds follow. The sign-off figures came out a little better (`runs/final_5.rst`).
 
-## Release 1.1 (in progress)
+## Release 1.1
 
-Release 1.1 adds a dropped-record interrupt (STATUS.RECORD_DROPPED, CONTROL.DROP_IRQ_ENABLE, `doc/interface.rst`, Releases) as a functional ECO on release 1.0's layout. The frozen RTL, bench and scripts stay as 1.0 built them; `eco/` holds the RTL and bench patches, which `make eco-src` applies to a copy, and the ECO's plan and stage. It is not signed off. Figures below come from run eco11_first, `make -f flow/backend.mk BACKEND_STAGES=1 FLOW_VARIANT=eco_1p1 final` on run v1.0's database at commit `3940281`.
+Release 1.1 adds a dropped-record interrupt (STATUS.RECORD_DROPPED, CONTROL.DROP_IRQ_ENABLE, `doc/interface.rst`, Releases) to release 1.0's layout as a functional ECO, the layout `eco_1p1`. The frozen RTL, bench and 1.0 scripts stay as release 1.0 built them. `eco/` holds the RTL and bench patches, which `make eco-src` applies to a copy, and the ECO's plan, stage and routing. Its figures come from run eco11_held, the ECO of commit `7e59eda` on run r10b's `eco3` (release 1.0 rebuilt in a fresh clone, with the same figures as run v1.0), and its run record is `runs/final_6.rst`. The release is named by the commit that records it.
 
-- The patched RTL passes every bench run with the patched bench, 14 of 14 including the new `drop_irq` and `drop_resets` runs (341 s of runs, 125 s of them `drop_resets`), and both new runs fail on the 1.0 RTL. The 1.0 bench fails on the 1.1 RTL only where 1.1 changes CONTROL's read-back. `drop_resets` takes BIST and the chip reset with RECORD_DROPPED set, each after four new records and a dropped one, and the `bist` run takes COUNTERS 31:24 to 255. Four copies of the RTL patch with one line broken (the flag kept by the chip reset, cleared a cycle late by DP_RESET, kept by BIST's hold, and the refused count wrapping) pass the earlier bench and fail these additions.
-- `eco/cone_patch.py` compares the two syntheses register by register: random patterns, then z3 on every register input behind the host interface (928 inputs). It finds three changed inputs (`irq`, the SPI transmit register's bits 5 and 11) and two new flops, and plans 85 gates to copy, reusing 34 released nets that z3 proved equal. Four nets that the random patterns alone took as equal were not.
-- The ECO stage (`eco/eco_functional.tcl`) added 95 cells (2 scan flops, 85 gates, 8 buffers for full nets) and removed 37 dead gates and one diode, with no 1.0 cell moved. The flops joined the two shortest chains (1,373 flops each after it) 269 and 776 um from their neighbours, on leaf clock nets. 201 nets were routed again, with 0 router violations, and two rounds of diodes left no antenna net. The layout was streamed to GDS.
-- `signoff run signoff/queich_usbl_eco.toml --only frozen,equiv,goals`: `equiv` passes against the patched RTL's synthesis. `frozen` keeps pins, outline and clock tree, but fails placement on the 37 removed gates, which its exception list does not name yet. The goal of at most 300 rerouted nets, set before the run, is missed (375).
-- Not run yet: the whole sign-off of the ECO layout (timing, DRC, LVS, IR, gate-level bench, scan shift), its hand-off views, and `make signoff` for both releases from a clean checkout.
+- Sign-off (`signoff run signoff/queich_usbl_eco.toml`, run eco11_held): SIGNOFF FAIL, 28 checks passed, `lock`, `frozen`, `equiv`, `goals`, `slack`, `drc`, `lvs`, `gatesim` and `mutants` among them (03:54 to 06:02, 2 h 8 min at `-j 8`). `electrical` and `routing` failed only on release 1.0's two `tool:` items. The ECO's rows for them were committed a minute after the run read `signoff/pending`, and `--only electrical,routing` afterwards read them as OPEN. `record` failed because this first whole run of the configuration ran without `--record`, and it stays open in `signoff/pending` until a whole run writes its row.
+- Every chip target holds on `eco_1p1`: setup +0.142 ns and hold +0.101 ns, the worst over all four modes at the slow, typical and fast corners (84 items, against +0.142 and +0.101 ns in release 1.0), IR 0.344% on VDD and 0.277% on VSS, power 52.56 mW, no DRC marker with density, LVS clean, no antenna and no router violation, the gate-level bench 18 of 18 on both netlists, and 98.5% of lines and 96.0% of branches covered.
+- `frozen` passes: pins, outline and clock tree are release 1.0's, and no 1.0 cell moved. The 37 dead gates of the three changed register inputs' old cones are named under its exceptions. `equiv` passes against the patched RTL's synthesis.
+- The ECO added 95 cells (2 scan flops, 85 gates and 8 buffers) and 4 diodes, and removed 37 gates and 1 diode. It routed 201 nets in a scratch session that holds every other net's wires, and spliced only their wires back. `nets_rerouted` is 238 against the bound of 300, all of them the ECO's own nets. The first stage, which routed on the whole database, rerouted 128 neighbours and 7 clock nets as well (375).
+- The two new flops joined chains 5 and 4, so five chains hold 1,373 flops and one 1,372. Their hops (268.8 and 804.1 um) have at least +47.703 ns of shift setup and +0.217 ns of hold slack (`make eco11-scan-hops`).
+- Own checks on `eco_1p1` (`make eco11-own-checks`): every one passes (run eco11_held): scan shift through all six chains in 2,815 cycles, the four-state reset check with CONTROL and STATUS read back known, hold buffers 0.68% of the cell area, every accumulator loop in one cycle (+1.100 ns worst), the smallest SRAM clock lead +0.020 ns, 957,279 router segments none above Metal5, the final floorplan check with an empty keep-out corner in the GDS, and the hand-off views read back equal to the ECO sign-off in all 12 modes and corners. The failing twins were not run on `eco_1p1`.
+- The 1.1 bench passes 14 of 14 runs, among them `drop_irq` and `drop_resets`, and both new runs fail on the 1.0 RTL. Five copies of the RTL patch with one line broken each fail a new case. It takes 334 to 341 s against the advised 40 s, a listed miss.
+- Mutants of the patched RTL: 27 of 30 (90%) over all modules and 17 of 20 (85%) in control logic.
+- Not done: `make signoff` of both releases in one command from a clean checkout, and `signoff run --release` on the ECO.
 
 ## Targets and results
 
@@ -88,6 +92,9 @@ Open, each with its figure in `signoff/pending`, or in this list:
 - The bench takes 90 to 111 s against 40 s (109 s in run v1.0), which makes gate simulation and mutants slow. The simulation runs about 210,000 core cycles a second, and each burst needs about 1,100 baseband samples of 2,500 cycles.
 - Mutants: 27 of 30. Mutant 22 (the equalizer MAC's cancel held low) changes no output and is replaced only when its proof ends within the command's time. An unproved mutant 22 leaves 26 of 30, at the bar. The restart test's TDM pauses were placed by tracing the RTL at seed 1, so a change of the RTL's cycle timing can move the restart off those cycles while the runs still pass. The three survivors change nothing that a port shows (a lane clock gate forced on, the replica read in its write slot, an equalizer sample bank rewritten before use).
 - `signoff run --release` cannot pass while the two `tool:` items stay open (above).
+- Release 1.1's bench takes 334 to 341 s against 40 s. Its two new runs need five records each to make a drop, and at gate level each start of `drop_irq` took over 20 min and each of `drop_resets` over 35 min in run eco11_held's sign-off, which makes that sign-off run the longest step of a build of both releases.
+- Both releases have not yet been built by one `make signoff` from a clean checkout. Run r10b built release 1.0 that way in two parts, and release 1.1 was built and signed off by its own targets in another work tree, so the build time of both in one command is not measured.
+- `signoff run --release` has not run on the ECO layout.
 
 ## Building and testing
 
@@ -102,9 +109,10 @@ It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow throug
 | `make cases` | regenerates `tests/cases/` from the model (needs Python with numpy) |
 | `make synth`, `make floorplan`, `make place`, `make groute` | flow stages; each saves a database under `build/flow` |
 | `make cts`, `make route`, `make eco`, `make final` | the back end of the base layout to GDS |
-| `make signoff` | the whole level: the base layout to GDS, the sign-off command's parasitics of it, the three ECO rounds on those parasitics (`eco`, `eco2`, `eco3`, each extracted again by the command), the whole sign-off run on `eco3`, the own checks and the hand-off views; `ROUND_CHECKS=all` judges every round whole |
+| `make signoff` | the whole level: the base layout to GDS, the sign-off command's parasitics of it, the three ECO rounds on those parasitics (`eco`, `eco2`, `eco3`, each extracted again by the command), the whole sign-off run on `eco3`, the own checks and the hand-off views (`release-1.0`), and beside them release 1.1 (`release-1.1`); `ROUND_CHECKS=all` judges every round whole |
+| `make eco11-final`, `make eco11-signoff`, `make eco11-own-checks`, `make eco11-scan-hops`, `make eco11-handoff`, `make eco11-rerouted` | release 1.1: the patched copy, its synthesis, the plan, the ECO stage with the held route to GDS, its sign-off, its own checks and hand-off views in `build/handoff_eco_1p1`, the shift slack of the new scan hops, and the nets whose wires differ from release 1.0's |
 | `make own-checks`, `make own-checks-fails` | scan shift simulation, four-state reset check, hold-buffer share, accumulator loop, wire layers, the final floorplan check with the keep-out corner of the GDS, the SRAM clock lead and the hand-off views' read-back, on `eco3`, and each on a broken copy |
 | `make handoff`, `make handoff-readback` | the hand-off views of the signed-off variant in `build/handoff` (GDS, abstract LEF, Liberty per corner, netlists with and without supply pins, SPEF per corner, SDC per mode), and their read-back by OpenROAD and KLayout |
 | `make pinout`, `make scan-chains` | the pinout document from the final database, and the scan chains' segments |
 
-Stages rerun when the content of their scripts, settings, constraints or RTL changes, not on dates (`flow/content.mk`). The project needs the `signoff` command (the project's sign-off, version 1.6), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2 kit with its SRAM and I/O libraries under `$PDK_ROOT`. `build/` holds every generated file and is not committed. A whole `make signoff` from a clean checkout took 3 h 14 min with the own checks and the hand-off views (run v1.0, commit `2a9a3eb`, eight threads a stage).
+Stages rerun when the content of their scripts, settings, constraints or RTL changes, not on dates (`flow/content.mk`). The project needs the `signoff` command (the project's sign-off, version 1.6), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2 kit with its SRAM and I/O libraries under `$PDK_ROOT`. `build/` holds every generated file and is not committed. A whole `make signoff` of release 1.0 alone from a clean checkout took 3 h 14 min with the own checks and the hand-off views (run v1.0, commit `2a9a3eb`, eight threads a stage, on a machine of 15 cores). Run r10b rebuilt release 1.0 in 3 h 56 min on such a machine with the release 1.1 runs beside it, and the stage times of both runs are in `runs/final_6.rst`. No `make signoff` of both releases has run in one command yet.
