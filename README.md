@@ -20,7 +20,7 @@ Release 1.0 is the layout `eco3` that `make signoff` builds from a clean checkou
 
 ## Release 1.1
 
-Release 1.1 adds a dropped-record interrupt (STATUS.RECORD_DROPPED, CONTROL.DROP_IRQ_ENABLE, `doc/interface.rst`, Releases) to release 1.0's layout as a functional ECO, the layout `eco_1p1`. The frozen RTL, bench and 1.0 scripts stay as release 1.0 built them. `eco/` holds the RTL and bench patches, which `make eco-src` applies to a copy, and the ECO's plan, stage and routing. Its figures come from run eco11_held, the ECO of commit `7e59eda` on run r10b's `eco3` (release 1.0 rebuilt in a fresh clone, with the same figures as run v1.0), and its run record is `runs/final_6.rst`. The release is named by the commit that records it.
+Release 1.1 adds a dropped-record interrupt (STATUS.RECORD_DROPPED, CONTROL.DROP_IRQ_ENABLE, `doc/interface.rst`, Releases) to release 1.0's layout as a functional ECO, the layout `eco_1p1`. The frozen RTL, bench and 1.0 scripts stay as release 1.0 built them. `eco/` holds the RTL and bench patches, which `make eco-src` applies to a copy, and the ECO's plan, stage and routing. Its figures come from run eco11_held, the ECO of commit `7e59eda` on run r10b's `eco3` (release 1.0 rebuilt in a fresh clone, with the same figures as run v1.0), and its run record is `runs/final_6.rst`. Release 1.1 is the layout that commit `7e59eda` builds on release 1.0's. The commits after it change documents, records, the pending list, the Makefile's order of steps, the scan-hop report and the thread count of base's detailed routing, which gave the same wires at 14 threads as at 8 (run r10b).
 
 - Sign-off (`signoff run signoff/queich_usbl_eco.toml`, run eco11_held): SIGNOFF FAIL, 28 checks passed, `lock`, `frozen`, `equiv`, `goals`, `slack`, `drc`, `lvs`, `gatesim` and `mutants` among them (03:54 to 06:02, 2 h 8 min at `-j 8`). `electrical` and `routing` failed only on release 1.0's two `tool:` items. The ECO's rows for them were committed a minute after the run read `signoff/pending`, and `--only electrical,routing` afterwards read them as OPEN. `record` failed because this first whole run of the configuration ran without `--record`, and it stays open in `signoff/pending` until a whole run writes its row.
 - Every chip target holds on `eco_1p1`: setup +0.142 ns and hold +0.101 ns, the worst over all four modes at the slow, typical and fast corners (84 items, against +0.142 and +0.101 ns in release 1.0), IR 0.344% on VDD and 0.277% on VSS, power 52.56 mW, no DRC marker with density, LVS clean, no antenna and no router violation, the gate-level bench 18 of 18 on both netlists, and 98.5% of lines and 96.0% of branches covered.
