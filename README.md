@@ -90,7 +90,7 @@ Open, each with its figure in `signoff/pending`, or in this list:
 - The routing check's top layer, listed as the command's: the 33 signal pads' bond openings and pad pins are drawn by the kit on TopMetal2, and the command counts them, as ports, as signal nets above Metal5. The router's own wires stay on Metal2 to Metal5 (`make wire-layers`), which stands in. Tried again with signoff 1.6d on `eco3`: unchanged.
 - The cell count, 58,074 placed, is about 87% over the plan's estimate of 31,000, mostly in the correlator lanes, the bearing unit and the host interface's FIFO. `LANES` = 3 is the bottom of its range. The function was neither padded nor cut, and the size check passes.
 - The bench takes 90 to 111 s against 40 s (109 s in run v1.0), which makes gate simulation and mutants slow. The simulation runs about 210,000 core cycles a second, and each burst needs about 1,100 baseband samples of 2,500 cycles.
-- Mutants: 27 of 30. Mutant 22 (the equalizer MAC's cancel held low) changes no output and is replaced only when its proof ends within the command's time. An unproved mutant 22 leaves 26 of 30, at the bar. The restart test's TDM pauses were placed by tracing the RTL at seed 1, so a change of the RTL's cycle timing can move the restart off those cycles while the runs still pass. The three survivors change nothing that a port shows (a lane clock gate forced on, the replica read in its write slot, an equalizer sample bank rewritten before use).
+- Mutants: 27 of 30. Mutant 22 (the equalizer MAC's cancel held low) changes no output and is replaced only when its proof ends within the command's time. An unproved mutant 22 leaves 26 of 30, at the bar, and that happened in run slowbuild, a `make signoff` of `49c51f6` on another machine of this kind, where its proof did not end in time (26 of 30, 86.7%). The restart test's TDM pauses were placed by tracing the RTL at seed 1, so a change of the RTL's cycle timing can move the restart off those cycles while the runs still pass. The three survivors change nothing that a port shows (a lane clock gate forced on, the replica read in its write slot, an equalizer sample bank rewritten before use).
 - `signoff run --release` cannot pass while the two `tool:` items stay open (above).
 - Release 1.1's bench takes 334 to 341 s against 40 s. Its two new runs need five records each to make a drop, and at gate level each start of `drop_irq` took over 20 min and each of `drop_resets` over 35 min in run eco11_held's sign-off, which makes that sign-off run the longest step of a build of both releases.
 - Both releases have not yet been built by one `make signoff` from a clean checkout. Run r10b built release 1.0 that way in two parts, and release 1.1 was built and signed off by its own targets in another work tree, so the build time of both in one command is not measured.
