@@ -63,3 +63,32 @@ eco11-handoff:
 .PHONY: eco11-rerouted
 eco11-rerouted: eco11-final
 	$(MAKE) --no-print-directory -f flow/backend.mk BACKEND_STAGES=1 rerouted-nets FLOW_VARIANT=eco_1p1
+
+# Release 1.2: jtag_tdo and its enable change on the falling edge of jtag_tck. The patches of eco/1p2 go on top
+# of release 1.1's in a copy of their own, and the change is a functional ECO on release 1.1's layout.
+ECO12_SRC = build/eco12/src
+ECO12_PATCHES = $(ECO_PATCHES) $(sort $(wildcard eco/1p2/*.patch))
+ECO12_RUNS = tdo_edges
+
+.PHONY: eco12-src eco12-synth eco11-layout eco12-final
+eco12-src: $(ECO12_SRC)/design.json
+
+$(ECO12_SRC)/design.json: design.json $(ECO12_PATCHES) eco/eco.mk eco/design.py $(wildcard rtl/*.v tb/*.sv tb/*.svh)
+	rm -rf $(ECO12_SRC)
+	mkdir -p $(ECO12_SRC)
+	cp -r rtl tb $(ECO12_SRC)/
+	for patch in $(ECO12_PATCHES); do patch -s -d $(ECO12_SRC) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	$(PYTHON) eco/design.py design.json $(ECO12_SRC) $(ECO12_RUNS) > $@.new
+	mv $@.new $@
+
+eco12-synth: eco12-src
+	$(MAKE) --no-print-directory -f flow/stages.mk synth FLOW_VARIANT=eco_1p2 \
+	  VERILOG_FILES="$(sort $(abspath $(wildcard $(ECO12_SRC)/rtl/*.v)))"
+
+# release 1.1's database, without its GDS
+eco11-layout: eco11-plan
+	$(MAKE) --no-print-directory build/signoff/eco3/report.json
+	$(MAKE) --no-print-directory -f flow/backend.mk BACKEND_STAGES=1 final-db FLOW_VARIANT=eco_1p1
+
+eco12-final: eco12-synth eco11-layout
+	$(MAKE) --no-print-directory -f flow/backend.mk BACKEND_STAGES=1 final FLOW_VARIANT=eco_1p2

@@ -137,22 +137,34 @@ $(RESULTS)/5_4_eco.odb: export SIGNOFF_PARASITICS := $(SIGNOFF_PARASITICS)
 $(RESULTS)/5_4_eco.odb: $(BASE_RESULTS)/6_final.odb $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
                         $(call content,$(SCRIPTS)/eco_electrical.tcl $(COMMON))
 	$(call run_stage,$<,eco_electrical)
-else ifeq ($(FLOW_VARIANT),eco_1p1)
+else ifneq ($(filter eco_1p1 eco_1p2,$(FLOW_VARIANT)),)
 # Release 1.1 is a functional ECO on release 1.0's signed-off layout, planned by eco/cone_patch.py; its stage
 # scripts live with the patches in eco/. The ECO stage leaves the nets whose pins changed unrouted and lists
 # them, a scratch session routes them around every other net's wires, and only their wires and any new
-# diodes are copied back.
+# diodes are copied back. Release 1.2 is a functional ECO on release 1.1's layout in the same three stages,
+# whose first stage puts latches between the TAP's tdo registers and the pad (eco/tdo_latch.tcl).
+ifeq ($(FLOW_VARIANT),eco_1p1)
 BASE_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco3
 export ECO_PLAN := $(FLOW_ROOT)/build/eco/plan.json
 export ECO_PREFIX := eco11_
 export SIGNOFF_PARASITICS := $(FLOW_ROOT)/build/signoff/eco3/parasitics
+ECO_STAGE := eco_functional
+ECO_INPUTS := $(ECO_PLAN)
+HOP_FLOPS := u_core/u_host/drop_irq_enable_q* u_core/u_host/record_dropped_q*
+HOP_PARASITICS := $(FLOW_ROOT)/build/signoff/queich_usbl_eco/parasitics
+else
+BASE_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco_1p1
+export ECO_PREFIX := eco12_
+ECO_STAGE := tdo_latch
+ECO_INPUTS :=
+endif
 ROUTE_NETS := $(RESULTS)/5_4_placed_nets.txt
 ROUTE_CELLS := $(RESULTS)/5_4_placed_cells.txt
 
 $(RESULTS)/5_4_placed.odb: SCRIPTS := $(FLOW_ROOT)/eco
-$(RESULTS)/5_4_placed.odb: $(BASE_RESULTS)/6_final.odb $(ECO_PLAN) \
-                           $(call content,$(FLOW_ROOT)/eco/eco_functional.tcl $(COMMON))
-	$(call run_stage,$<,eco_functional)
+$(RESULTS)/5_4_placed.odb: $(BASE_RESULTS)/6_final.odb $(ECO_INPUTS) \
+                           $(call content,$(FLOW_ROOT)/eco/$(ECO_STAGE).tcl $(COMMON))
+	$(call run_stage,$<,$(ECO_STAGE))
 
 $(RESULTS)/5_4_held.odb: SCRIPTS := $(FLOW_ROOT)/eco
 $(RESULTS)/5_4_held.odb: $(RESULTS)/5_4_placed.odb \
@@ -163,19 +175,19 @@ $(RESULTS)/5_4_eco.odb: SCRIPTS := $(FLOW_ROOT)/eco
 $(RESULTS)/5_4_eco.odb: $(RESULTS)/5_4_held.odb $(call content,$(FLOW_ROOT)/eco/splice_routes.tcl $(COMMON))
 	$(call run_stage,$(RESULTS)/5_4_placed.odb,splice_routes,ROUTE_NETS=$(ROUTE_NETS) ROUTE_CELLS=$(ROUTE_CELLS) ROUTED_DB=$<)
 
-# nets whose wires differ from release 1.0's, for the run record; fails on any net outside the listed ones
+# nets whose wires differ from the layout the ECO starts from, for the run record; fails on any net outside the
+# listed ones
 .PHONY: rerouted-nets
 rerouted-nets: $(RESULTS)/6_final.odb
 	@mkdir -p $(REPORTS)
 	set -o pipefail; cd $(FLOW_ROOT) && BEFORE_DB=$(BASE_RESULTS)/6_final.odb AFTER_DB=$< ROUTE_NETS=$(ROUTE_NETS) \
 	  openroad -exit -no_init $(FLOW_ROOT)/eco/rerouted_nets.tcl | grep "^rerouted_nets:" | tee $(REPORTS)/rerouted_nets.txt
 
-# shift-mode slack of the hops into and out of the new scan flops, on the ECO sign-off run's parasitics
+# shift-mode slack of the hops into and out of release 1.1's new scan flops, on the ECO sign-off run's parasitics
 .PHONY: scan-hops
 scan-hops: $(RESULTS)/6_final.odb
 	cd $(FLOW_ROOT) && STAGE_IN=$< MODE_SDC=$(FLOW_ROOT)/constraints/shift.sdc \
-	  SIGNOFF_PARASITICS=$(FLOW_ROOT)/build/signoff/queich_usbl_eco/parasitics HOP_REPORT=$(REPORTS)/scan_hops.txt \
-	  HOP_FLOPS="u_core/u_host/drop_irq_enable_q* u_core/u_host/record_dropped_q*" \
+	  SIGNOFF_PARASITICS=$(HOP_PARASITICS) HOP_REPORT=$(REPORTS)/scan_hops.txt HOP_FLOPS="$(HOP_FLOPS)" \
 	  openroad -exit -no_init -threads 4 $(FLOW_ROOT)/eco/scan_hops.tcl
 else
 $(RESULTS)/5_3_antenna.spef: $(RESULTS)/5_3_antenna.odb $(call content,$(SCRIPTS)/extract.tcl)
