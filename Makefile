@@ -11,11 +11,16 @@ include eco/eco.mk
 
 .PHONY: test function early cases signoff signoff-run own-checks
 
-# the test command: function checks, the flow through global placement, early sign-off and the floorplan check
-test: function place early check-floorplan
+# the test command: function checks, release 1.2's bench, the flow through global placement, early sign-off and
+# the floorplan check
+test: function bench-1.2 place early check-floorplan
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+
+.PHONY: bench-1.2
+bench-1.2: eco12-src
+	signoff run signoff/queich_usbl_1p2.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench_1p2
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DB) -j $(SIGNOFF_CORES) --out build/signoff/early
@@ -24,22 +29,24 @@ early: place
 cases:
 	$(PYTHON) model/make_cases.py
 
-# The whole level from a clean checkout to GDS, then sign-off and the own checks. The next ECO round repairs
-# each layout on the sign-off command's own parasitics of it: base, then eco, then eco2, then eco3, which is the
-# layout signed off. The rounds between need only the parasitics, so the command runs its parasitics check alone
+# Release 1.0's layout from a clean checkout. The next ECO round repairs each layout on the sign-off command's
+# own parasitics of it: base, then eco, then eco2, then eco3, release 1.0's layout. The rounds between need only the parasitics, so the command runs its parasitics check alone
 # there, and their GDS is written later beside the sign-off; ROUND_CHECKS = all judges every round whole (about
 # 80 minutes each).
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 ROUND = $(MAKE) --no-print-directory -f flow/backend.mk BACKEND_STAGES=1 FLOW_VARIANT=$(1)
 ROUND_CHECKS ?= parasitics
 
-# Both releases. Once release 1.0's last database is built, release 1.1's synthesis, plan, ECO stage, sign-off
-# and own checks run beside release 1.0's GDS, sign-off and own checks, and beside the earlier rounds' GDS.
-# Each branch runs its steps in order, and no two write a file in common.
-.PHONY: release-1.0 release-1.1 rounds-gds
+# The newest release: release 1.0's layout, release 1.1's ECO on it and release 1.2's ECO on that, then release
+# 1.2's sign-off, own checks and hand-off views. The earlier releases are signed off by release-1.0 and
+# release-1.1, and the earlier rounds' GDS by rounds-gds.
+.PHONY: release-1.0 release-1.1 release-1.2 rounds-gds
 signoff:
 	$(MAKE) --no-print-directory -j 1 eco3-layout
-	$(MAKE) --no-print-directory -j 3 release-1.0 release-1.1 rounds-gds
+	$(MAKE) --no-print-directory -j 1 release-1.2
+
+release-1.2:
+	$(MAKE) --no-print-directory -j 1 eco12-signoff eco12-own-checks
 
 rounds-gds:
 	$(MAKE) --no-print-directory -j 1 round-gds-base round-gds-eco round-gds-eco2

@@ -92,3 +92,25 @@ eco11-layout: eco11-plan
 
 eco12-final: eco12-synth eco11-layout
 	$(MAKE) --no-print-directory -f flow/backend.mk BACKEND_STAGES=1 final FLOW_VARIANT=eco_1p2
+
+# sign-off of release 1.2, then its own checks and hand-off views
+ECO12_CONFIG = signoff/queich_usbl_1p2.toml
+ECO12_SIGNOFF = build/signoff/queich_usbl_1p2
+ECO12_CHECK_SETTINGS = CHECK_VARIANT=eco_1p2 CHECKS_OUT=build/checks/eco_1p2 SIGNOFF_CONFIG=$(ECO12_CONFIG) \
+                       HANDOFF_DIR=$(CURDIR)/build/handoff_eco_1p2 \
+                       LEAD_SPEF=$(CURDIR)/$(ECO12_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+.PHONY: eco12-signoff eco12-own-checks eco12-own-checks-fails eco12-handoff eco12-rerouted
+eco12-signoff: eco12-final
+	signoff run $(ECO12_CONFIG) -j $(SIGNOFF_CORES) $(ECO12_SIGNOFF_FLAGS)
+
+eco12-own-checks:
+	$(MAKE) --no-print-directory -j 1 own-checks $(ECO12_CHECK_SETTINGS)
+
+eco12-own-checks-fails:
+	$(MAKE) --no-print-directory -j 1 own-checks-fails $(ECO12_CHECK_SETTINGS)
+
+eco12-handoff:
+	$(MAKE) --no-print-directory -j 1 handoff $(ECO12_CHECK_SETTINGS)
+
+eco12-rerouted: eco12-final
+	$(MAKE) --no-print-directory -f flow/backend.mk BACKEND_STAGES=1 rerouted-nets FLOW_VARIANT=eco_1p2

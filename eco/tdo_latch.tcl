@@ -138,15 +138,21 @@ proc nearest_free { net place clock } {
   return $best
 }
 
+# the registers take the names that the patched RTL's synthesis gives them, where their outputs are tdo_q and
+# tdo_en_q rather than the ports
 set latches {}
-foreach {register latch_name} {
-  u_core.u_tap.tdo_q u_core.u_tap.u_tdo_latch
-  u_core.u_tap.tdo_en_q u_core.u_tap.u_tdo_en_latch
+foreach {register renamed latch_name} {
+  u_core/u_tap.tdo u_core/u_tap.tdo_q u_core/u_tap.u_tdo_latch
+  u_core/u_tap.tdo_en u_core/u_tap.tdo_en_q u_core/u_tap.u_tdo_en_latch
 } {
   set flop [find_register $register]
   if {[$block findInst $latch_name] ne "NULL"} {
     stage_fail "$latch_name exists already"
   }
+  set old_name [$flop getName]
+  set suffix ""
+  regexp {\$_[A-Z0-9_]+_$} $old_name suffix
+  $flop rename $renamed$suffix
   set output [[pin_of $flop Q] getNet]
   if {$output eq "NULL"} {
     stage_fail "$register drives no net"
@@ -181,8 +187,8 @@ foreach {register latch_name} {
   [pin_of $latch GATE_N] connect [nearest_free [[pin_of $flop CLK] getNet] [centre_of $latch] 1]
   [pin_of $latch RESET_B] connect [nearest_free [[pin_of $flop RESET_B] getNet] [centre_of $latch] 0]
   lappend latches $latch
-  puts [format "FLOW-ECO-LATCH %s after %s: %d loads, gate on %s, reset on %s" $latch_name [$flop getName] \
-    [llength $loads] [[[pin_of $latch GATE_N] getNet] getName] [[[pin_of $latch RESET_B] getNet] getName]]
+  puts [format "FLOW-ECO-LATCH %s after %s (was %s): %d loads, gate on %s, reset on %s" $latch_name \
+    [$flop getName] $old_name [llength $loads] [[[pin_of $latch GATE_N] getNet] getName] [[[pin_of $latch RESET_B] getNet] getName]]
 }
 
 # only the new cells move

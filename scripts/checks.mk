@@ -45,7 +45,7 @@ reset-xcheck-fails:
 hold-share:
 	$(CHECK_OPENROAD) scripts/hold_share.tcl || { echo "hold_share: FAIL openroad stopped or timed out"; exit 1; }
 
-# delay cells named as the resizer names hold buffers, a tenth of the cell area, added to the latest database
+# delay cells named as the test-mode hold stage names them, a tenth of the cell area, added to the latest database
 define hold_share_bad
 source scripts/stage_database.tcl
 read_db [latest_database]
@@ -61,9 +61,17 @@ foreach inst [$$block getInsts] {
 }
 set each [expr {double([$$master getWidth]) * [$$master getHeight] / $$dbu / $$dbu}]
 for {set i 0} {$$i < int(0.1 * $$area / $$each)} {incr i} {
-  odb::dbInst_create $$block $$master hold[expr {900000 + $$i}]
+  odb::dbInst_create $$block $$master [lindex {test_hold_shift_ test_hold_capture_eco2_} [expr {$$i % 2}]][expr {900000 + $$i}]
 }
 write_db $(CHECKS_OUT)/hold_share_bad/bad.odb
+endef
+
+# one delay cell under a name that no hold stage gives
+define hold_share_unnamed
+source scripts/stage_database.tcl
+read_db [latest_database]
+odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] delay_cell_900000
+write_db $(CHECKS_OUT)/hold_share_bad/unnamed.odb
 endef
 
 # the recipe's lines are all expanded before the first runs, so the folder is made during expansion
@@ -72,6 +80,10 @@ hold-share-fails:
 	$(CHECK_OPENROAD) $(CHECKS_OUT)/hold_share_bad/make_bad.tcl > $(CHECKS_OUT)/hold_share_bad/make_bad.log 2>&1
 	$(call expect_failure,HOLD_DB=$(CHECKS_OUT)/hold_share_bad/bad.odb $(CHECK_OPENROAD) \
 	  scripts/hold_share.tcl,$(CHECKS_OUT)/hold_share_bad/check.log)
+	$(file >$(CHECKS_OUT)/hold_share_bad/make_unnamed.tcl,$(hold_share_unnamed))
+	$(CHECK_OPENROAD) $(CHECKS_OUT)/hold_share_bad/make_unnamed.tcl > $(CHECKS_OUT)/hold_share_bad/make_unnamed.log 2>&1
+	$(call expect_failure,HOLD_DB=$(CHECKS_OUT)/hold_share_bad/unnamed.odb $(CHECK_OPENROAD) \
+	  scripts/hold_share.tcl,$(CHECKS_OUT)/hold_share_bad/check_unnamed.log)
 
 accumulator-loop:
 	$(CHECK_OPENROAD) scripts/accumulator_loop.tcl || { echo "accumulator_loop: FAIL openroad stopped or timed out"; exit 1; }

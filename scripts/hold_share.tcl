@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] stage_database.tcl]
 set limit_pct 8.0
 
-# OpenROAD's resizer names every hold buffer it inserts hold<N>; the ECO stages name theirs hold_eco_<N> and,
-# behind the pads and before the TDM crossings, test_hold_<N> and test_hold_<round>_<N>
-set hold_pattern {(^|/)(hold|hold_eco_|test_hold_|test_hold_[0-9]+_)[0-9]+$}
+# OpenROAD's resizer names every hold buffer it inserts hold<N>, and the ECO rounds' delay cells are hold_eco_<N>.
+# The test-mode hold stage renames its cells test_hold_<mode>_<N>, and test_hold_<mode>_eco<round>_<N> in a round.
+set hold_pattern {(^|/)((hold|hold_eco_)[0-9]+|test_hold_[a-z0-9_]+)$}
 if {[info exists ::env(HOLD_PATTERN)]} {
   set hold_pattern $::env(HOLD_PATTERN)
 }
@@ -38,6 +38,7 @@ set hold_area 0.0
 set hold_count 0
 set cell_count 0
 set hold_masters {}
+set unnamed {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
@@ -51,7 +52,14 @@ foreach inst [$block getInsts] {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
     dict incr hold_masters [$master getName]
+  } elseif {[string match sg13g2_dlygate* [$master getName]]} {
+    lappend unnamed [$inst getName]
   }
+}
+
+# only hold repair adds delay cells, so one outside the pattern means a stage named its cells otherwise
+if {[llength $unnamed]} {
+  fail "[llength $unnamed] delay cells outside the pattern, such as [lrange [lsort $unnamed] 0 4]"
 }
 if {$cell_count == 0} {
   fail "$database holds no standard cell"
