@@ -30,7 +30,7 @@ The plan was reviewed from the requirements and the plan alone, by working concr
    * - R4
      - In gate-level simulation the memories start random, random samples against random replica words look like a preamble at about -28 dBFS, and X reaches ``irq``.
      - serious
-     - The detector needs CONTROL.SEARCH_ENABLE and 384 samples written since the datapath reset.
+     - The detector needs CONTROL.SEARCH_ENABLE and 384 ``sample_done`` pulses since the datapath reset, and the host loads the replica before it sets SEARCH_ENABLE.
      - ``test=search_off`` (search off, half-loaded replica); gate simulation from random starts; the four-state reset check
    * - R5
      - ``bist`` left ``tdm_bclk`` and ``spi_vclk`` undefined, and in ``capture`` the 36 ns TDM budget at 50 ns is 11 ns short.

@@ -57,7 +57,7 @@ Pins
    * - ``ping_sync``
      - in
      - north
-     - asynchronous, synchronized
+     - asynchronous, synchronized, high and low for at least two ``clk`` periods (16.7 ns) each
      - rising edge marks a ping
    * - ``jtag_tck``
      - in
@@ -138,7 +138,7 @@ All registers are 32 bits wide. Unlisted bits read as 0 and ignore writes. Unlis
      - STATUS
      - R, W1C
      - 0x00000000
-     - 4:0 FIFO_LEVEL (words), 5 IRQ_PENDING (the FIFO is not empty, whatever IRQ_ENABLE says), 6 BIST_ACTIVE, 7 REPLICA_REFUSED (sticky, write 1 to clear), 10:8 DETECT_STATE (0 IDLE, 1 SEARCH, 2 UP_TRACK, 3 DOWN_WINDOW, 4 DECODE), 11 RECORD_DROPPED (release 1.1; sticky, write 1 to clear, cleared by the chip reset and the datapath reset)
+     - 4:0 FIFO_LEVEL (words), 5 IRQ_PENDING (the FIFO is not empty, whatever IRQ_ENABLE says), 6 BIST_ACTIVE (set from the start of a run until the run has ended and the start level is low; replica writes are refused while it is set), 7 REPLICA_REFUSED (sticky, write 1 to clear), 10:8 DETECT_STATE (0 IDLE, 1 SEARCH, 2 UP_TRACK, 3 DOWN_WINDOW, 4 DECODE), 11 RECORD_DROPPED (release 1.1; sticky, write 1 to clear, cleared by the chip reset and the datapath reset)
    * - 0x03
      - THRESHOLD
      - RW
@@ -158,7 +158,7 @@ All registers are 32 bits wide. Unlisted bits read as 0 and ignore writes. Unlis
      - REPLICA_DATA
      - W
      - 
-     - 15:0 replica word; written to REPLICA_ADDR, which then increments modulo 512
+     - 15:0 replica word; written to REPLICA_ADDR, which then increments modulo 512. A refused write also advances REPLICA_ADDR. Reads 0.
    * - 0x07
      - FIFO_DATA
      - R
@@ -173,7 +173,7 @@ All registers are 32 bits wide. Unlisted bits read as 0 and ignore writes. Unlis
      - SAMPLE_COUNT
      - R
      - 0x00000000
-     - baseband samples written since the chip reset, modulo 2^32
+     - ``sample_done`` pulses since the chip reset, modulo 2^32 (the sample of a cut odd frame is written but not counted)
    * - 0x0A
      - BEARING_SCALE
      - RW
@@ -207,8 +207,8 @@ All registers are 32 bits wide. Unlisted bits read as 0 and ignore writes. Unlis
    * - 0x10
      - PEAK_DATA
      - R
-     - 
-     - 15:0 running peak magnitude, 24:16 its ring address, of the channel and replica that PEAK_SELECT names
+     - 0x00000000
+     - 15:0 running peak magnitude, 24:16 its ring address, of the channel and replica that PEAK_SELECT names. PEAK_CLEAR and the datapath reset set both fields to 0.
 
 ``irq`` is high while IRQ_ENABLE is set and the FIFO is not empty, or while DROP_IRQ_ENABLE is set and STATUS.RECORD_DROPPED is set. It is registered, so it follows the FIFO, the flag and the enables one cycle later.
 
@@ -307,6 +307,8 @@ Collisions
      - the reset wins: RECORD_DROPPED and COUNTERS 7:0 are cleared
    * - a write of CONTROL that sets DROP_IRQ_ENABLE while RECORD_DROPPED is set (release 1.1)
      - ``irq`` rises one cycle after the write takes effect
+   * - search disable and a record offer in one cycle
+     - the record is offered (written whole, or dropped whole when fewer than four words are free) if the search was still on when it was ready, else not at all
    * - a burst found while one decodes
      - the detector ignores the search until the record of the burst in DECODE is offered; a larger down maximum inside the open window restarts bearing, beamformer and equalizer
    * - BIST started while the lanes run
@@ -314,7 +316,7 @@ Collisions
    * - SPI access during BIST
      - served; replica writes are refused
    * - chip reset during BIST
-     - the run stops and done stays 0; the start level, which lives in the TAP outside the chip reset, starts no new run until it is cleared and set again. The macros keep part of the March's pattern, and a word under access when the reset cuts ``A_BIST_EN`` may be corrupted, so the replica must be loaded again
+     - the run stops and done stays 0; the start level, which lives in the TAP outside the chip reset, starts no new run until it is cleared and set again. The macros keep part of the March's pattern, and a word under access when the reset cuts ``A_BIST_EN`` may be corrupted, so the replica must be loaded again. BIST_ACTIVE reads 0 after the reset, and replica writes are taken.
    * - datapath reset during a transfer to the FIFO
      - the FIFO empties; a SPI read in progress returns the word it had already taken
    * - TDM reset in the middle of a slot

@@ -113,7 +113,7 @@ Each line carries four slots of 32 bits per frame, 128 bits at 12.288 MHz, so fr
 
 Hydrophone ``c`` sits in row ``c / 4`` and column ``c mod 4`` of the array (integer division), at a pitch of 28 mm in both directions (see Bearing).
 
-Each receiver holds the last sample and its slot number in a register and toggles a flag. The capture synchronizes the flag with ``sync_2ff`` and reads the held sample on each change. The held value is stable for 32 bit clocks, far longer than the synchronizer's three ``clk`` cycles.
+Each receiver loads the slot's sample and its slot number into a register and toggles its flag one ``tdm_bclk`` period after the slot's 16th bit. The capture synchronizes the flag with ``sync_2ff`` and reads the held sample on each change. The held value is stable for 32 bit clocks, far longer than the synchronizer's three ``clk`` cycles. ``tdm_bclk`` may stop between frames. The receivers go on with the next frame when it restarts.
 
 Capture
 -------
@@ -132,7 +132,7 @@ Channel pairs 2b and 2b + 1 share bank b. The capture writes sample m of both ch
 
 After its first frame sync a receiver counts 128-bit frames from the bit clock on its own, realigns at every frame sync, and keeps delivering slots for as long as ``tdm_bclk`` runs. After a reset a receiver needs ``tdm_fsync`` sampled low before a rising edge, so a reset released while the frame sync is high waits for the next frame. A sample that is lost counts as zero. A frame that a TDM reset cuts short is completed with zeros when the first slot after the reset arrives, and frames lost whole during the reset are not counted. If the cut frame is odd, its sample is written to the banks without a ``sample_done`` pulse, because it is completed 16 bits into a frame, only 1.75 frames before the next sample is due and sooner than the correlator can finish a frame. The frame count goes on, so the decimation phase is kept. After a datapath reset, t = 0 is the frame of the first slot received, and earlier slots of that frame are zero.
 
-The capture gathers the four lines' samples of a slot and processes them together. In odd frames banks 0, 2, 4 and 6 are written after slot 1 and banks 1, 3, 5 and 7 after slot 3. ``sample_done`` follows the acknowledge of bank 7 by one cycle. ``sample_addr`` holds until the first write of the next sample.
+The capture gathers the four lines' samples of a slot and processes them together. In odd frames banks 0, 2, 4 and 6 are written after slot 1 and banks 1, 3, 5 and 7 after slot 3. ``sample_done`` follows the acknowledge of bank 7 by one cycle. Counted from the rising edge of ``tdm_bclk`` that samples the 16th bit of slot 3 of an odd frame, it is registered high at the 27th or 28th rising edge of ``clk`` (223 to 232 ns), depending on the phase between the two clocks. ``sample_addr`` holds until the first write of the next sample.
 
 Bank ports and arbitration
 --------------------------
@@ -148,7 +148,7 @@ The last three stall every lane and the replica read for that cycle, so the lane
 
 Each bank port registers its address and controls next to the macro and registers the read data at the macro's pins, with no logic in front of that register. Write data come from one register in ``corr_ctrl`` that is held for two cycles. While the datapath is in reset every functional ``A_MEN`` is low.
 
-The replica port is reset by the chip reset only, so a host write to the replica works while the datapath is in reset. While the datapath runs, the write waits for a replica write slot. During a BIST run a host write is refused: it is acknowledged, nothing is written, and a sticky flag (STATUS.REPLICA_REFUSED) and a counter are set. Each replica write costs the lanes one cycle.
+The replica port is reset by the chip reset only, so a host write to the replica works while the datapath is in reset. While the datapath runs, the write waits for a replica write slot. While STATUS.BIST_ACTIVE is set a host write is refused: it is acknowledged, nothing is written, and a sticky flag (STATUS.REPLICA_REFUSED) and a counter are set. Each replica write costs the lanes one cycle.
 
 Frame schedule
 --------------
@@ -199,7 +199,7 @@ and the down value dI = sat16(A_down_I >> 12), dQ = sat16(A_down_Q >> 12). It se
 Detector and burst sequence
 ---------------------------
 
-The detector searches only while CONTROL.SEARCH_ENABLE is set and at least 384 samples have been written since the datapath reset, so an unwritten ring or an unloaded replica never raises a burst. At each ``frame_done`` it takes U, the largest up magnitude of the 16 channels, and D, the largest down magnitude, and steps through these states:
+The detector searches only while CONTROL.SEARCH_ENABLE is set and at least 384 ``sample_done`` pulses have come since the datapath reset, so an unwritten ring never raises a burst. The replica macro powers up with random content, so the host loads the replica before it sets SEARCH_ENABLE. At each ``frame_done`` it takes U, the largest up magnitude of the 16 channels, and D, the largest down magnitude, and steps through these states:
 
 .. list-table::
    :header-rows: 1
@@ -217,7 +217,7 @@ The detector searches only while CONTROL.SEARCH_ENABLE is set and at least 384 s
    * - DECODE
      - wait for the equalizer to finish, then offer the results record to the FIFO and go to SEARCH
 
-T is the value of the sample counter (SAMPLE_COUNT) for the frame's sample. Clearing SEARCH_ENABLE returns the detector to IDLE from any state and stops the beamformer and the equalizer.
+Each ``frame_done`` is handled in the state that holds at it. With SEARCH_ENABLE set, the first frame searched is that of the 384th ``sample_done`` after the datapath reset, and the frame in which the window opens does not test D. T is the value of the sample counter (SAMPLE_COUNT) for the frame's sample. Clearing SEARCH_ENABLE returns the detector to IDLE from any state and stops the beamformer and the equalizer.
 
 The arrival time is the mean of the two peak times, which cancels the Doppler shift of the linear chirps. It is reported in half samples (1/96,000 s) from the ping that was current at the up peak: ARRIVAL = up time + down time - 2 x up ping, modulo 2^32. The sample counter runs freely from the chip reset, counting ``sample_done`` pulses, and PING_TIME latches it at each rising edge of ``ping_sync``, so a ping between the two peaks does not disturb the result.
 

@@ -1,7 +1,7 @@
 Beamformer
 ----------
 
-The beamformer (``beamformer``) sums the 16 channels of each buffered sample with the bearing unit's weights into one steered stream for the equalizer. A run starts at ``weights_ready`` and steers the ring from the sample after the peak onwards, one sample for each sample that the capture writes, until ``stop`` or the next ``weights_ready``. One 16 x 7 multiplier does each 16 x 12 product in two passes. The unit's reference model computes the same outputs bit for bit.
+The beamformer (``beamformer``) sums the 16 channels of each buffered sample with the bearing unit's weights into one steered stream for the equalizer. A run starts at ``weights_ready`` and steers the ring from the sample after the peak onwards, one sample for each sample that the capture writes, until ``stop`` or the next ``weights_ready``. The detector stops the beamformer when the equalizer is done. One 16 x 7 multiplier does each 16 x 12 product in two passes. The unit's reference model computes the same outputs bit for bit.
 
 Ports
 ~~~~~
