@@ -2,10 +2,8 @@ source [file join [file dirname [info script]] .. flow scripts backend.tcl]
 load_clocked_stage
 
 # The release 1.2 change on release 1.1's final database: jtag_tdo and its enable pass through latches that are
-# open while jtag_tck is low (u_core.u_tap.u_tdo_latch and u_tdo_en_latch, as in the patched RTL), so that the
-# pin changes on the falling edge. Each latch takes over every load of its register's output, joins a leaf net
-# of the register's clock tree and a copy of the register's reset net, and starts beside the register. Only the
-# two latches are placed; the nets whose pins changed are listed for eco/held_route.tcl.
+# open while jtag_tck is low, so that the pin changes on the falling edge. Only the two latches are placed, and
+# the nets whose pins changed are listed for eco/held_route.tcl.
 set block [top_block]
 set max_fanout 8
 set latch_master [[ord::get_db] findMaster sg13g2_dllrq_1]
@@ -15,12 +13,6 @@ if {$latch_master eq "NULL"} {
 remove_fillers
 estimate_parasitics -placement
 slack_line released
-
-set released {}
-foreach inst [$block getInsts] {
-  dict set released [$inst getName] 1
-}
-set snapshot [snapshot_layout]
 
 # registers by their name without the flop type's suffix; the database escapes the brackets of bus bits
 proc find_register { key } {
@@ -139,56 +131,68 @@ proc nearest_free { net place clock } {
 }
 
 # the registers take the names that the patched RTL's synthesis gives them, where their outputs are tdo_q and
-# tdo_en_q rather than the ports
-set latches {}
-foreach {register renamed latch_name} {
-  u_core/u_tap.tdo u_core/u_tap.tdo_q u_core/u_tap.u_tdo_latch
-  u_core/u_tap.tdo_en u_core/u_tap.tdo_en_q u_core/u_tap.u_tdo_en_latch
-} {
+# tdo_en_q rather than the ports; renamed before the snapshot, so that their own nets keep their wires
+set flops {}
+foreach {register renamed} {u_core/u_tap.tdo u_core/u_tap.tdo_q u_core/u_tap.tdo_en u_core/u_tap.tdo_en_q} {
   set flop [find_register $register]
-  if {[$block findInst $latch_name] ne "NULL"} {
-    stage_fail "$latch_name exists already"
-  }
-  set old_name [$flop getName]
   set suffix ""
-  regexp {\$_[A-Z0-9_]+_$} $old_name suffix
+  regexp {\$_[A-Z0-9_]+_$} [$flop getName] suffix
+  puts "FLOW-ECO-RENAME [$flop getName] to $renamed$suffix"
   $flop rename $renamed$suffix
+  lappend flops $flop $renamed
+}
+set snapshot [snapshot_layout]
+set released {}
+foreach inst [$block getInsts] {
+  dict set released [$inst getName] 1
+}
+
+# Each latch drives the register's old output net, the one to the pad. The register and its scan loads move to
+# a net of their own, which also feeds the latch, so the chains stay as they were.
+set latches {}
+foreach {flop renamed} $flops {
+  set latch_name [string map {.tdo .u_tdo} $renamed]
+  regsub {_q$} $latch_name _latch latch_name
+  if {[$block findInst $latch_name] ne "NULL" || [$block findNet $renamed] ne "NULL"} {
+    stage_fail "$latch_name or the net $renamed exists already"
+  }
   set output [[pin_of $flop Q] getNet]
   if {$output eq "NULL"} {
-    stage_fail "$register drives no net"
+    stage_fail "[$flop getName] drives no net"
   }
   set latch [odb::dbInst_create $block $latch_master $latch_name]
   lassign [centre_of $flop] x y
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
 
-  # the latch's output takes every load of the register's output, which then feeds the latch alone
-  set latched [odb::dbNet_create $block ${latch_name}_q]
-  set loads {}
+  set registered [odb::dbNet_create $block $renamed]
+  set scan_loads 0
+  set other_loads 0
   foreach iterm [$output getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm getInst] eq $flop || $pin eq "SCD" || [string match *lockup* [[$iterm getInst] getName]]} {
+      $iterm disconnect
+      $iterm connect $registered
+      if {[$iterm getInst] ne $flop} {
+        incr scan_loads
+      }
+    } elseif {[$iterm isInputSignal]} {
+      incr other_loads
     }
   }
-  if {[llength $loads] == 0 && [llength [$output getBTerms]] == 0} {
-    stage_fail "$register has no load to hand to its latch"
+  if {$other_loads == 0 && [llength [$output getBTerms]] == 0} {
+    stage_fail "[$flop getName] has no load beside the chain to hand to its latch"
   }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $latched
-  }
-  foreach bterm [$output getBTerms] {
-    stage_fail "$register drives the port [$bterm getName] directly"
-  }
-  [pin_of $latch Q] connect $latched
-  [pin_of $latch D] connect $output
+  [pin_of $latch D] connect $registered
+  [pin_of $latch Q] connect $output
 
   # open while jtag_tck is low: the register's clock leaf, or the nearest one with a free load
   [pin_of $latch GATE_N] connect [nearest_free [[pin_of $flop CLK] getNet] [centre_of $latch] 1]
   [pin_of $latch RESET_B] connect [nearest_free [[pin_of $flop RESET_B] getNet] [centre_of $latch] 0]
   lappend latches $latch
-  puts [format "FLOW-ECO-LATCH %s after %s (was %s): %d loads, gate on %s, reset on %s" $latch_name \
-    [$flop getName] $old_name [llength $loads] [[[pin_of $latch GATE_N] getNet] getName] [[[pin_of $latch RESET_B] getNet] getName]]
+  puts [format "FLOW-ECO-LATCH %s drives %s (%d loads); %s and %d scan loads on %s; gate on %s, reset on %s" \
+    $latch_name [$output getName] $other_loads [$flop getName] $scan_loads $renamed \
+    [[[pin_of $latch GATE_N] getNet] getName] [[[pin_of $latch RESET_B] getNet] getName]]
 }
 
 # only the new cells move

@@ -71,8 +71,8 @@ puts [format "hold_share: %d hold buffers (%s), %.0f um2" $hold_count $hold_patt
 foreach {name count} $hold_masters {
   puts "hold_share:   $name $count"
 }
-if {[stage_key [file tail $database]] < [stage_key 4_cts.odb]} {
-  puts "hold_share: note: [file tail $database] is from before the clock tree, so hold repair has not run on it"
+if {[stage_key [file tail $database]] < [stage_key 4_2_repair.odb]} {
+  puts "hold_share: note: [file tail $database] is from before the repair after the clock tree, so hold repair has not run on it"
 }
 if {$share >= $limit_pct} {
   fail [format "hold buffers take %.2f%% of the cell area in %s, the limit is %.0f%%" $share [file tail $database] $limit_pct]
