@@ -202,7 +202,7 @@ Timing assumes that every input is driven by the kit's ``sg13g2_buf_4`` and that
      - 45 ns
    * - ``jtag_tdo``
      - ``jtag_tck``
-     - 45 ns, launched on the rising edge
+     - 45 ns, launched on the falling edge
    * - ``rst_n``
      - none
      - asynchronous, released through synchronizers

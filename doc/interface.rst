@@ -72,7 +72,7 @@ Pins
    * - ``jtag_tdo``
      - out (tri-state)
      - south
-     - 45 ns against ``jtag_tck``, launched on the rising edge
+     - 45 ns against ``jtag_tck``, launched on the falling edge
      - TAP output
    * - ``jtag_trst_n``
      - in
@@ -271,7 +271,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary-sc
      - BYPASS
      - 1 bit
 
-``jtag_tdo`` changes on the rising edge of ``jtag_tck``, not on the falling edge as the standard requires, because the 45 ns output budget cannot be met from the falling edge. A tester that samples on the next rising edge sees the same bit. ``jtag_tdo`` is driven only in Shift-IR and Shift-DR. The TAP leaves reset on the second rising edge of ``jtag_tck`` after ``jtag_trst_n`` rises, so a tester may start its first scan on the third. Test-Logic-Reset clears the BIST start level.
+``jtag_tdo`` and its driver change on the falling edge of ``jtag_tck`` and hold through the next rising edge, as IEEE 1149.1 requires. The driver turns on at the falling edge in Shift-IR or Shift-DR and off at the falling edge after the state is left. Two latches that are open while ``jtag_tck`` is low pass the TAP's output registers to the pad. The TAP leaves reset on the second rising edge of ``jtag_tck`` after ``jtag_trst_n`` rises, so a tester may start its first scan on the third. Test-Logic-Reset clears the BIST start level.
 
 Collisions
 ----------
@@ -335,4 +335,6 @@ Release 1.0 is the first layout. Release 1.1 differs from it only in the host in
 - CONTROL bit 5 DROP_IRQ_ENABLE, reset 0 (in 1.0 bit 5 reads 0 and ignores writes);
 - ``irq`` is also high while DROP_IRQ_ENABLE and RECORD_DROPPED are both set (in 1.0 only the FIFO raises it).
 
-A host written for 1.0 sees no difference as long as it leaves CONTROL bit 5 at 0 and ignores STATUS bit 11. The chip identifier is the same in both; a host tells them apart by writing CONTROL bit 5 and reading it back, which reads 1 only in 1.1.
+A host written for 1.0 sees no difference as long as it leaves CONTROL bit 5 at 0 and ignores STATUS bit 11. The chip identifier is the same in both; a host tells them apart by writing CONTROL bit 5 and reading it back, which reads 1 only in 1.1 and later.
+
+Release 1.2 differs from 1.1 only in the TAP: ``jtag_tdo`` and its driver change on the falling edge of ``jtag_tck``. In 1.0 and 1.1 they change on the rising edge. A tester that samples ``jtag_tdo`` on the rising edge reads the same bits from all three.

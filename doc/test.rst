@@ -217,7 +217,7 @@ The BIST controller (``mbist``) runs March C- over all nine macros in parallel w
 TAP
 ~~~
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0001 and resets to BYPASS. There is no boundary-scan register and no IDCODE. ``jtag_tdo`` is driven only in Shift-IR and Shift-DR, and it changes on the rising edge of ``jtag_tck`` rather than the falling edge. A tester that samples it before the next rising edge sees the standard's bit.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0001 and resets to BYPASS. There is no boundary-scan register and no IDCODE. ``jtag_tdo`` is driven only in Shift-IR and Shift-DR, and it changes on the falling edge of ``jtag_tck`` and holds through the next rising edge.
 
 .. list-table::
    :header-rows: 1
