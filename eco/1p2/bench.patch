@@ -1,3 +1,28 @@
+--- a/tb/queich_jtag.svh
++++ b/tb/queich_jtag.svh
+@@ -1,18 +1,20 @@
+     localparam real TAP_DRIVE_NS = 5.0;
++    localparam real TAP_READ_NS = 45.0;
+ 
+     bit     tap_abort = 0;
+     longint tap_step_clk = 0;
+ 
+     // one TCK cycle. Inputs change just after the falling edge, and jtag_tdo, launched on the
+-    // rising edge, is read 45 ns before the rising edge that shifts it out.
++    // falling edge, is read 5 ns before the rising edge, as a tester strobes it.
+     task automatic tap_step(input bit tms, input bit tdi, output logic tdo);
+         tck_users++;
+         @(negedge jtag_tck);
+         tap_step_clk = clk_cycles_now();
+         #(TAP_DRIVE_NS);
+-        tdo = jtag_tdo;
+         jtag_tms = tms;
+         jtag_tdi = tdi;
++        #(TAP_READ_NS - TAP_DRIVE_NS);
++        tdo = jtag_tdo;
+         tck_users--;
+     endtask
+ 
 --- a/tb/queich_runs.svh
 +++ b/tb/queich_runs.svh
 @@ -1016,3 +1016,123 @@
