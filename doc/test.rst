@@ -46,6 +46,8 @@ Scan
 
 Every one of the 8,235 flip-flops is a scan flop (8,119 ``sg13g2_sdfrbpq_1`` and 116 ``sg13g2_sdfrbpq_2``) on one of six chains. The chains are stitched by placement after global placement, balanced to within one flop, and each ``sync_2ff`` and ``reset_sync`` is stitched whole, entered at its first stage and left at its last. A lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_<chain>_<n>``) stands wherever a chain passes from one clock to another. It is transparent while its clock is low, so the bit leaving the earlier segment is held for half a period past the common rising edge.
 
+From release 1.2 two more ``sg13g2_dllrq_1`` latches, ``u_tdo_latch`` and ``u_tdo_en_latch`` in the TAP, stand between the TAP's output registers and the ``jtag_tdo`` pad. They are on no chain. They are open while ``jtag_tck`` is low, so in shift and capture, as in operation, ``jtag_tdo`` follows its registers from the falling edge. The registers themselves stay on their chain, and the chains are those of release 1.1.
+
 In shift and in capture the tester drives all three clock pads, ``clk``, ``tdm_bclk`` and ``jtag_tck``, at 50 ns (20 MHz) from one time base, each high for the first 25 ns of its period, with the rising edges together. ``spi_vclk`` is the virtual reference of the SPI pins at the same period.
 
 Chains
