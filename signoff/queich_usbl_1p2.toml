@@ -66,7 +66,7 @@ reason = "lockup latches where a scan chain changes clock domain"
 
 [[allow]]
 what = "latch"
-names = ["*u_tap?u_tdo_latch", "*u_tap?u_tdo_en_latch"]
+names = ["*u_tap.u_tdo_latch", "*u_tap.u_tdo_en_latch"]
 reason = "jtag_tdo and its enable pass through latches open while jtag_tck is low, so that the pin changes on the falling edge as IEEE 1149.1 requires"
 
 # asynchronous pins and crossings
@@ -149,8 +149,8 @@ to_ns = "power_to_ns"
 start = "build/flow/results/ihp-sg13g2/queich_usbl/eco_1p1/6_final.odb"
 keep = ["pins", "outline", "placement", "clock_tree"]
 except = [
-  "*u_tap?u_tdo_latch", "*u_tap?u_tdo_en_latch",
-  "*u_tap?tdo$_*", "*u_tap?tdo_en$_*", "*u_tap?tdo_q$_*", "*u_tap?tdo_en_q$_*",
+  "*u_tap.u_tdo_latch", "*u_tap.u_tdo_en_latch",
+  "*u_tap.tdo$_*", "*u_tap.tdo_en$_*", "*u_tap.tdo_q$_*", "*u_tap.tdo_en_q$_*",
 ]
 reason = "the two latches join leaf nets of the jtag_tck tree, and filler cells are placed again around them. The TAP's two tdo registers stay in place and take the names that the patched RTL's synthesis gives them (tdo_q and tdo_en_q, once the ports are driven by the latches)."
 
