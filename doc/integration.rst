@@ -343,6 +343,44 @@ Release 1.1 is the layout ``eco_1p1``, a functional ECO on release 1.0's ``eco3`
 
 ``make eco11-handoff`` builds the same views of ``eco_1p1`` in ``build/handoff_eco_1p1``, from the ECO sign-off run in ``build/signoff/queich_usbl_eco``, after the same checksum test. ``make eco11-own-checks`` read them back: OpenROAD gave the ECO sign-off run's worst setup and hold in all four modes at all three corners with no difference (``func`` slow setup +0.1418 ns), and KLayout found the single top cell of 2,822.000 um square (run eco11_held).
 
+Release 1.2
+-----------
+
+Release 1.2 is the layout ``eco_1p2``, a functional ECO on release 1.1's ``eco_1p1`` that moves ``jtag_tdo`` and its driver to the falling edge of ``jtag_tck`` (interface specification, TAP and Releases). Two latches, ``u_core.u_tap.u_tdo_latch`` and ``u_core.u_tap.u_tdo_en_latch``, stand beside the TAP between its output registers and the pad. Pads, pinout, outline, power grid, scan chains and every 1.1 cell's place are release 1.1's. Figures come from run r12 and its sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 (run eco11_held)
+     - Release 1.2 (run r12)
+   * - registers and scan chains
+     - 8,237 flops, chains of 1,373 x 5 and 1,372 x 1
+     - the same, and two latches on no chain
+   * - placed cells
+     - 58,135
+     - 58,137 (2 latches added, 6 nets rerouted)
+   * - ``jtag_tdo``
+     - changes after the rising edge of ``jtag_tck``
+     - changes after the falling edge, ⟨TDO_DELAY⟩ ns later at the slow corner into 10 pF, and holds through the rising edge; misses the 45 ns budget by 1.959 ns
+   * - worst setup and hold, every other endpoint
+     - +0.142 ns, +0.101 ns
+     - ⟨SETUP⟩ ns, ⟨HOLD⟩ ns
+   * - power at the workload's window
+     - 52.56 mW
+     - ⟨POWER⟩ mW
+   * - static IR drop, VDD and VSS
+     - 0.344%, 0.277%
+     - ⟨IR⟩
+   * - DRC with density, LVS, antennas
+     - none, clean, none
+     - ⟨DRC⟩
+   * - hand-off views
+     - ``build/handoff_eco_1p1`` (``make eco11-handoff``)
+     - ``build/handoff_eco_1p2`` (``make eco12-handoff``)
+
+A tester or the next device on the chain that samples ``jtag_tdo`` on the rising edge of ``jtag_tck`` at 10 MHz has the rest of the half period, less the board's own delay, as setup time, and the whole half period as hold time.
+
 Open items
 ----------
 

@@ -165,9 +165,9 @@ The ``shift`` and ``capture`` constraints give every pin the same 22 ns budget, 
    * - ``jtag_tdo``
      - ``jtag_tck``
      -
-     - 28 to 50 ns
+     - 28 to 50 ns in release 1.0 and 1.1; from 31.7 ns to at least 75 ns in release 1.2
 
-The sign-off run on ``eco3`` (run v1.0) meets these budgets with 5% OCV and the clock uncertainties of every mode. The hold figures come from the flow's own hold repair in both test modes, where ``eco4`` (run final_2) had +0.004 ns through delay chains sized by hand.
+The sign-off run on ``eco3`` (run v1.0) meets these budgets with 5% OCV and the clock uncertainties of every mode. In release 1.2 ``jtag_tdo`` changes after the falling edge at 25 ns and is valid 6.7 ns later at the slow corner, so it misses its strobe window by 3.959 ns (run r12). It is masked in scan patterns, and a tester that reads it in test mode strobes it from 32 ns on. The hold figures come from the flow's own hold repair in both test modes, where ``eco4`` (run final_2) had +0.004 ns through delay chains sized by hand.
 
 .. list-table:: Sign-off run on ``eco3`` (run v1.0)
    :header-rows: 1

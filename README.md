@@ -6,31 +6,36 @@ Queich-USBL is a 16-channel USBL positioning and telemetry burst receiver in IHP
 
 The design is described in `doc/specification.rst` (with `doc/units/`), its floorplan, pads, power grid and clock trees in `doc/floorplan.rst`, its ports and registers in `doc/interface.rst`, and the review of the plan in `doc/design_review.rst`. The pinout, the test modes with the BIST procedure, and the notes for integration are in `doc/pinout.rst`, `doc/test.rst` and `doc/integration.rst`.
 
-**The chip is not signed off: release 1.0's sign-off run ends in SIGNOFF OPEN, and release 1.1's in SIGNOFF FAIL on the same two `tool:` items and its missing `record` row (below).** The layout `eco3` of release 1.0, routed with no router violation and streamed to GDS with seal ring and fill, passes 28 checks of the sign-off command: timing in all four modes at the slow, typical and fast corners, clocks, DRC with density, LVS, IR drop, power, grid, antennas, the gate-level bench, coverage and mutants. The two checks left open, `electrical` and `routing`, fail only on items listed in `signoff/pending` as the command's own (`tool:`): the two tri-state pads' capacitance and the pads' TopMetal2 bond openings. Own checks stand in for them, as below.
+**The chip is not signed off.** Release 1.2, the current layout `eco_1p2`, ends its sign-off run in SIGNOFF ⟨VERDICT⟩ (run r12, below): ⟨PASSED⟩ checks pass, among them timing in all four modes at the slow, typical and fast corners apart from `jtag_tdo`, clocks, DRC with density, LVS, IR drop, power, grid, antennas, the gate-level bench, coverage and mutants. Left open are `slack`, only on the `jtag_tdo` output budget, which the pads alone cannot meet from the falling edge of `jtag_tck` that IEEE 1149.1 asks for, and `electrical` and `routing`, only on the two items of the sign-off command's own (`tool:` rows in `signoff/pending`): the tri-state pads' capacitance and the pads' TopMetal2 bond openings. Own checks stand in for those two, as below.
 
-## Release 1.0
+Each release is named by the commit that builds it, since the repository keeps no tags. Release 1.0 is the routed layout; 1.1 and 1.2 are functional ECOs on it, each with its RTL and bench changes as patches in `eco/`, applied by make to a copy, while the frozen RTL, bench and 1.0 scripts stay as release 1.0 built them.
 
-Release 1.0 is the layout `eco3` that `make signoff` builds from a clean checkout of commit `2a9a3eb`, with the hand-off views that `make handoff` builds from it (`doc/integration.rst`, Hand-off views). Its records landed in commit `49c51f6`, and the commits between `2a9a3eb` and that one change only documents, records and the routed picture. The repository keeps no tags, so each release is named by its commit. Its figures come from run v1.0, one `make signoff` in a fresh clone of `2a9a3eb` with an empty build folder and the locked limits beside it (3 h 14 min), and its run record is `runs/final_5.rst`.
+## Release 1.2
 
-- Sign-off: SIGNOFF OPEN, 28 checks passed, `lock` and `record` among them; open only `electrical` and `routing`, each on one item of the sign-off command's own (`tool:` rows, below).
-- `signoff run --release` on the same build (run v1.0 release): SIGNOFF FAIL, 28 checks passed, `lock`, `drc`, `lvs`, `slack` and `record` among them; failed only `routing` and `electrical`, on the same two `tool:` items, which `--release` does not accept as open (14:44 to 15:51, 1 h 8 min at eight threads).
-- Closed: every target below but the bench time, the pad straps' cuts and the test-mode delay cells' supply pins at the stages that make them (every layout now clean, no repair stage in the signed-off round), the supply pads on the grid, the empty keep-out corner, power at the workload, repair that matches sign-off, the hand-off views read back equal to the sign-off slack in every mode and corner, and every own check seen to fail on a broken copy of this build.
-- Open, with their stand-ins: the tri-state pads' load (the constraints' exact 10 pF board load) and the pads' TopMetal2 openings (`make wire-layers`), both the command's own items; the bench time (109 s against 40 s).
-- The layout is not the same as run padcut's (final_4): detailed routing of `base` differs by 8 vias, and the ECO rounds follow. The sign-off figures came out a little better (`runs/final_5.rst`).
+Release 1.2 moves `jtag_tdo` and its driver to the falling edge of `jtag_tck`, as IEEE 1149.1 requires (`doc/interface.rst`, TAP and Releases). The TAP's two output registers keep their place, their chain and their rising edge, and two latches that are open while `jtag_tck` is low now stand between them and the pad (`eco/1p2/tap.patch`). `eco/tdo_latch.tcl` adds them to release 1.1's layout, and the held route and splice of release 1.1 route the six changed nets. The layout `eco_1p2` is what `make signoff` builds from a clean checkout of commit ⟨COMMIT⟩: release 1.0's layout, release 1.1's ECO on it, release 1.2's ECO on that, the sign-off run and the own checks. Its figures come from run r12, and its run record is `runs/final_7.rst`.
+
+- Sign-off (`signoff run signoff/queich_usbl_1p2.toml --record`, run r12): SIGNOFF ⟨VERDICT⟩, ⟨PASSED⟩ checks passed, `lock`, `frozen`, `equiv`, `goals`, `drc`, `lvs`, `gatesim` and `mutants` among them (⟨SIGNOFF_TIME⟩ at `-j 12`). This first whole run of the configuration wrote its row to `runs/signoff.csv`.
+- `slack` is open on `jtag_tdo` alone: launched from the falling edge, it misses the 45 ns output budget by 1.959 ns in `func` and `bist` at the slow corner, and the test modes' 22 ns budget by 3.959, 1.444 and 0.161 ns at the slow, typical and fast corners. The board driver, the `jtag_tck` input pad and the `jtag_tdo` pad into 10 pF take 5.67 ns of the 4.75 ns that the budget leaves after the falling edge at the slow corner, before any clock tree or latch. The constraint stays at 45 ns with no exception, and each miss stands in `signoff/pending`. Every other item holds: ⟨SLACK_SUMMARY⟩.
+- The ECO added 2 latches and moved, resized or removed no cell; `nets_rerouted` is 6 against the bound of 20, all of them its own (the two registers' outputs, the two pad nets, one `jtag_tck` leaf net and one reset net), and `frozen` passes with the latches and the two registers' new names under its exceptions.
+- The bench of release 1.2 adds the run `tdo_edges`, which fails on release 1.1's RTL (18 changes of `jtag_tdo` while `jtag_tck` is high) and passes on release 1.2's. ⟨BENCH⟩
+- Own checks on `eco_1p2` (`make eco12-own-checks`): ⟨OWN⟩
 
 ## Release 1.1
 
-Release 1.1 adds a dropped-record interrupt (STATUS.RECORD_DROPPED, CONTROL.DROP_IRQ_ENABLE, `doc/interface.rst`, Releases) to release 1.0's layout as a functional ECO, the layout `eco_1p1`. The frozen RTL, bench and 1.0 scripts stay as release 1.0 built them. `eco/` holds the RTL and bench patches, which `make eco-src` applies to a copy, and the ECO's plan, stage and routing. Its figures come from run eco11_held, the ECO of commit `7e59eda` on run r10b's `eco3` (release 1.0 rebuilt in a fresh clone, with the same figures as run v1.0), and its run record is `runs/final_6.rst`. Release 1.1 is the layout that commit `7e59eda` builds on release 1.0's. The commits after it change documents, records, the pending list, the Makefile's order of steps, the scan-hop report and the thread count of base's detailed routing, which gave the same wires at 14 threads as at 8 (run r10b).
+Release 1.1 adds a dropped-record interrupt (STATUS.RECORD_DROPPED, CONTROL.DROP_IRQ_ENABLE, `doc/interface.rst`, Releases) to release 1.0's layout as the functional ECO `eco_1p1`. It is the layout that commit `7e59eda` builds on release 1.0's, its figures come from run eco11_held, and its run record is `runs/final_6.rst`. `make release-1.1` signs it off again.
 
-- Sign-off (`signoff run signoff/queich_usbl_eco.toml`, run eco11_held): SIGNOFF FAIL, 28 checks passed, `lock`, `frozen`, `equiv`, `goals`, `slack`, `drc`, `lvs`, `gatesim` and `mutants` among them (03:54 to 06:02, 2 h 8 min at `-j 8`). `electrical` and `routing` failed only on release 1.0's two `tool:` items. The ECO's rows for them were committed a minute after the run read `signoff/pending`, and `--only electrical,routing` afterwards read them as OPEN. `record` failed because this first whole run of the configuration ran without `--record`, and it stays open in `signoff/pending` until a whole run writes its row.
-- Every chip target holds on `eco_1p1`: setup +0.142 ns and hold +0.101 ns, the worst over all four modes at the slow, typical and fast corners (84 items, against +0.142 and +0.101 ns in release 1.0), IR 0.344% on VDD and 0.277% on VSS, power 52.56 mW, no DRC marker with density, LVS clean, no antenna and no router violation, the gate-level bench 18 of 18 on both netlists, and 98.5% of lines and 96.0% of branches covered.
-- `frozen` passes: pins, outline and clock tree are release 1.0's, and no 1.0 cell moved. The 37 dead gates of the three changed register inputs' old cones are named under its exceptions. `equiv` passes against the patched RTL's synthesis.
-- The ECO added 95 cells (2 scan flops, 85 gates and 8 buffers) and 4 diodes, and removed 37 gates and 1 diode. It routed 201 nets in a scratch session that holds every other net's wires, and spliced only their wires back. `nets_rerouted` is 238 against the bound of 300, all of them the ECO's own nets. The first stage, which routed on the whole database, rerouted 128 neighbours and 7 clock nets as well (375).
-- The two new flops joined chains 5 and 4, so five chains hold 1,373 flops and one 1,372. Their hops (268.8 and 804.1 um) have at least +47.703 ns of shift setup and +0.217 ns of hold slack (`make eco11-scan-hops`).
-- Own checks on `eco_1p1` (`make eco11-own-checks`): every one passes (run eco11_held): scan shift through all six chains in 2,815 cycles, the four-state reset check with CONTROL and STATUS read back known, hold buffers 0.68% of the cell area, every accumulator loop in one cycle (+1.100 ns worst), the smallest SRAM clock lead +0.020 ns, 957,279 router segments none above Metal5, the final floorplan check with an empty keep-out corner in the GDS, and the hand-off views read back equal to the ECO sign-off in all 12 modes and corners. The failing twins were not run on `eco_1p1`.
-- The 1.1 bench passes 14 of 14 runs, among them `drop_irq` and `drop_resets`, and both new runs fail on the 1.0 RTL. Five copies of the RTL patch with one line broken each fail a new case. It takes 334 to 341 s against the advised 40 s, a listed miss.
-- Mutants of the patched RTL: 27 of 30 (90%) over all modules and 17 of 20 (85%) in control logic.
-- Not done: `make signoff` of both releases in one command from a clean checkout, and `signoff run --release` on the ECO.
+- Sign-off (run eco11_held): SIGNOFF FAIL, 28 checks passed. `electrical` and `routing` failed only on release 1.0's two `tool:` items, whose rows for this configuration were committed a minute after the run read `signoff/pending`, and `record` failed because the run was made without `--record` (`queich_usbl_eco:record` in `signoff/pending`).
+- Setup +0.142 ns and hold +0.101 ns over all four modes and three corners, IR 0.344% and 0.277%, power 52.56 mW, no DRC marker, LVS clean, the gate-level bench 18 of 18, coverage 98.5% and 96.0%, mutants 27 of 30 and 17 of 20.
+- The ECO added 95 cells and 4 diodes and removed 37 gates and 1 diode; `nets_rerouted` is 238 against 300, all its own. The two new flops joined chains 5 and 4.
+- Hold buffers are 1.55% of the cell area (966 delay cells, run r12's `eco_1p1`); the 0.68% that run eco11_held gave left out the test-mode delay cells.
+
+## Release 1.0
+
+Release 1.0 is the layout `eco3` that `make eco3-layout` and `make release-1.0` build from a clean checkout of commit `2a9a3eb`, with its hand-off views. Its figures come from run v1.0 (3 h 14 min), and its run record is `runs/final_5.rst`. Run r10b and run r12 rebuilt it with the same wires (428,191 vias in base's detailed route).
+
+- Sign-off: SIGNOFF OPEN, 28 checks passed, open only `electrical` and `routing` on their `tool:` rows. `signoff run --release` fails on the same two items.
+- Setup +0.142 ns and hold +0.101 ns, IR 0.34% and 0.28%, power 52.54 mW, no DRC marker, LVS clean, coverage 98.2% and 95.6%, mutants 27 of 30 and 17 of 20.
+- Hold buffers are 1.55% of the cell area (966 delay cells on run r12's `eco3`); the 0.68% (425 cells) given before left out the test-mode delay cells.
 
 ## Targets and results
 
