@@ -434,7 +434,8 @@ proc next_scan_load { net } {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
-    if {([string match sg13g2_sdf* $master] && $pin eq "SCD") || ([string match sg13g2_dll* $master] && $pin eq "D")
+    if {([string match sg13g2_sdf* $master] && $pin eq "SCD")
+        || ([string match sg13g2_dll* $master] && $pin eq "D" && [string match scan_lockup_* [$inst getName]])
         || ([string match sg13g2_and2_* $master] && $pin eq "B" && [string match scan_out_gate_* [$inst getName]])} {
       return $iterm
     }
