@@ -209,7 +209,7 @@ Timing assumes that every input is driven by the kit's ``sg13g2_buf_4`` and that
 
 The SPI protocol, including the rule that ``spi_miso`` advances on the rising edge of ``spi_sclk`` and the 80 ns lead of ``spi_cs_n``, is given in the interface specification. Scan pins are timed only in test mode, with 22 ns at 50 ns, and in operation the board must tie ``test_mode``, ``scan_en`` and ``scan_in[5:0]`` low. ``spi_miso`` and ``jtag_tdo`` are tri-state and need a pull-up on the board.
 
-The worst output setup slack in ``func`` at the slow corner is +2.795 ns, on ``spi_miso``, and the worst output hold slack +1.396 ns at the fast corner, on ``jtag_tdo`` (run v1.0, ``slack``).
+In release 1.0 the worst output setup slack in ``func`` at the slow corner is +2.795 ns, on ``spi_miso``, and the worst output hold slack +1.396 ns at the fast corner, on ``jtag_tdo`` (run v1.0, ``slack``). In release 1.2 ``jtag_tdo`` misses its setup by 1.959 ns at the slow corner and has +51.619 ns of hold at the fast corner (run r12).
 
 Keep-out corner
 ---------------
@@ -362,29 +362,29 @@ Release 1.2 is the layout ``eco_1p2``, a functional ECO on release 1.1's ``eco_1
      - 58,137 (2 latches added, 6 nets rerouted)
    * - ``jtag_tdo``
      - changes after the rising edge of ``jtag_tck``
-     - changes after the falling edge, ⟨TDO_DELAY⟩ ns later at the slow corner into 10 pF, and holds through the rising edge; misses the 45 ns budget by 1.959 ns
+     - changes after the falling edge, at most 6.71 ns later at the slow corner into 10 pF, and holds through the rising edge; misses the 45 ns budget by 1.959 ns
    * - worst setup and hold, every other endpoint
      - +0.142 ns, +0.101 ns
-     - ⟨SETUP⟩ ns, ⟨HOLD⟩ ns
+     - +0.142 ns, +0.101 ns
    * - power at the workload's window
      - 52.56 mW
-     - ⟨POWER⟩ mW
+     - 52.56 mW
    * - static IR drop, VDD and VSS
      - 0.344%, 0.277%
-     - ⟨IR⟩
+     - 0.344%, 0.277%
    * - DRC with density, LVS, antennas
      - none, clean, none
-     - ⟨DRC⟩
+     - none, clean, none
    * - hand-off views
      - ``build/handoff_eco_1p1`` (``make eco11-handoff``)
      - ``build/handoff_eco_1p2`` (``make eco12-handoff``)
 
-A tester or the next device on the chain that samples ``jtag_tdo`` on the rising edge of ``jtag_tck`` at 10 MHz has the rest of the half period, less the board's own delay, as setup time, and the whole half period as hold time.
+At 10 MHz a tester or the next device on the chain that samples ``jtag_tdo`` on the rising edge therefore sees it valid 43.3 ns before that edge at the slow corner, against the 45 ns that the budget leaves the board, and for the whole next half period after it (output hold +51.619 ns at the fast corner, run r12).
 
 Open items
 ----------
 
-The sign-off configuration's pending list gives the reasons of the first two items. The others are figures off the plan's targets and steps not yet taken.
+The sign-off configuration's pending list gives the reasons of the first three items. The others are figures off the plan's targets and steps not yet taken.
 
 .. list-table::
    :header-rows: 1
@@ -395,6 +395,8 @@ The sign-off configuration's pending list gives the reasons of the first two ite
      - 10.35, 10.33 and 10.32 pF (the board's 10 pF plus the pad pin's own 0.345, 0.33 and 0.32 pF) against the pad's table range of 10, 10 and 10.08 pF at the slow, typical and fast corners; the constraints use exactly the specification's 10 pF
    * - top routing layer, counted by the sign-off command
      - the 33 signal pads' bond openings and pad pins, drawn by the kit on TopMetal2, count as signal routing above Metal5; the router's own segments stay on Metal2 to Metal5 (955,941 segments on ``eco3``, ``make wire-layers``)
+   * - ``jtag_tdo`` output budget (release 1.2)
+     - launched on the falling edge, -1.959 ns against 45 ns in ``func`` and ``bist`` at the slow corner, and -3.959, -1.444 and -0.161 ns against the test modes' 22 ns; the pads alone take more than the budget leaves (run r12)
    * - pad-strap cuts
      - laid clear of the grid's own arrays by the power grid stage since ``2a9a3eb``; run clean's GDS had 859 DRC markers from them, run v1.0's none
    * - cell count
@@ -404,4 +406,4 @@ The sign-off configuration's pending list gives the reasons of the first two ite
    * - mutants
      - 27 of 30 caught over all modules, 17 of 20 in control logic (run v1.0)
    * - release
-     - ``signoff run --release`` cannot pass while the two items of the sign-off command stay open
+     - ``signoff run --release`` cannot pass while the two items of the sign-off command and the ``jtag_tdo`` budget stay open

@@ -197,7 +197,7 @@ Own checks and hand-off
    * - ``make reset-xcheck``
      - PASS, no control output or register read unknown after reset, 34 s
    * - ``make hold-share``
-     - PASS, 425 delay cells, 0.68% of the cell area (1.71% on ``eco4``)
+     - PASS, 425 delay cells, 0.68% of the cell area (1.71% on ``eco4``); the script's pattern left out the test-mode delay cells, which :doc:`final_7` counts
    * - ``make accumulator-loop``
      - PASS, +1.100 ns worst (lane 0)
    * - ``make wire-layers``

@@ -85,7 +85,7 @@ The placement and global route of ``base`` are those of run clean, but detailed 
    * - power at the workload
      - 52.55 mW
      - 52.54 mW (38.47 internal, 14.06 switching, 18.55 clock, 8.41 macros)
-   * - placed cells, hold buffers
+   * - placed cells, hold buffers (without the test-mode delay cells, which :doc:`final_7` counts)
      - 58,087, 425 (0.68%)
      - 58,074, 425 (0.68%)
    * - mutants, coverage

@@ -17,3 +17,21 @@ queich_usbl,setup_slack_ns,0.126994
 queich_usbl,synth_cells,48412
 queich_usbl,timed_endpoints,104210
 queich_usbl,wire_length_um,3.78771e+06
+queich_usbl_1p2,bench_bist_cycles,5208
+queich_usbl_1p2,bench_corr_cycles,2330
+queich_usbl_1p2,bench_power_from_ns,1.88407e+07
+queich_usbl_1p2,bench_power_to_ns,2.55822e+07
+queich_usbl_1p2,bench_steer_cycles,673
+queich_usbl_1p2,cell_area_um2,1.01811e+06
+queich_usbl_1p2,core_area_um2,4.44662e+06
+queich_usbl_1p2,die_area_um2,7.96368e+06
+queich_usbl_1p2,excepted_endpoints,596
+queich_usbl_1p2,exceptions,17
+queich_usbl_1p2,hold_slack_ns,0.101379
+queich_usbl_1p2,max_delays_ns,61.666
+queich_usbl_1p2,period_ns,8.333
+queich_usbl_1p2,power_mw,52.5576
+queich_usbl_1p2,setup_slack_ns,-3.95868
+queich_usbl_1p2,synth_cells,48072
+queich_usbl_1p2,timed_endpoints,104250
+queich_usbl_1p2,wire_length_um,3.80105e+06

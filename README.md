@@ -1,24 +1,24 @@
 # Queich-USBL
 
-Queich-USBL is a 16-channel USBL positioning and telemetry burst receiver in IHP SG13G2 at 120 MHz. It takes four TDM lines from the ADCs of a 4 x 4 hydrophone array, brings every channel to 48 kS/s complex baseband, keeps a 10.7 ms ring of each channel in eight SRAM banks, and correlates every channel against an up and a down chirp replica at every baseband sample. On a preamble it solves azimuth and elevation from the peak phases, steers the buffered payload into one stream and decodes a QPSK depth and status frame with a fractionally spaced equalizer. The host reads the results over SPI. The chip has 51 pads, nine SRAM macros and 58,074 standard cells on a 2.822 mm die. Memory BIST runs through an IEEE 1149.1 TAP, and the logic has six scan chains.
+Queich-USBL is a 16-channel USBL positioning and telemetry burst receiver in IHP SG13G2 at 120 MHz. It takes four TDM lines from the ADCs of a 4 x 4 hydrophone array, brings every channel to 48 kS/s complex baseband, keeps a 10.7 ms ring of each channel in eight SRAM banks, and correlates every channel against an up and a down chirp replica at every baseband sample. On a preamble it solves azimuth and elevation from the peak phases, steers the buffered payload into one stream and decodes a QPSK depth and status frame with a fractionally spaced equalizer. The host reads the results over SPI. The chip has 51 pads, nine SRAM macros and 58,137 standard cells on a 2.822 mm die. Memory BIST runs through an IEEE 1149.1 TAP, and the logic has six scan chains.
 
 ![routed chip](runs/images/routed.png)
 
 The design is described in `doc/specification.rst` (with `doc/units/`), its floorplan, pads, power grid and clock trees in `doc/floorplan.rst`, its ports and registers in `doc/interface.rst`, and the review of the plan in `doc/design_review.rst`. The pinout, the test modes with the BIST procedure, and the notes for integration are in `doc/pinout.rst`, `doc/test.rst` and `doc/integration.rst`.
 
-**The chip is not signed off.** Release 1.2, the current layout `eco_1p2`, ends its sign-off run in SIGNOFF ⟨VERDICT⟩ (run r12, below): ⟨PASSED⟩ checks pass, among them timing in all four modes at the slow, typical and fast corners apart from `jtag_tdo`, clocks, DRC with density, LVS, IR drop, power, grid, antennas, the gate-level bench, coverage and mutants. Left open are `slack`, only on the `jtag_tdo` output budget, which the pads alone cannot meet from the falling edge of `jtag_tck` that IEEE 1149.1 asks for, and `electrical` and `routing`, only on the two items of the sign-off command's own (`tool:` rows in `signoff/pending`): the tri-state pads' capacitance and the pads' TopMetal2 bond openings. Own checks stand in for those two, as below.
+**The chip is not signed off.** Release 1.2, the current layout `eco_1p2`, ends its sign-off run in SIGNOFF OPEN (run r12, below): 27 checks pass, among them timing in all four modes at the slow, typical and fast corners apart from `jtag_tdo`, clocks, DRC with density, LVS, IR drop, power, grid, antennas, the gate-level bench, coverage and mutants. Left open are `slack`, only on the `jtag_tdo` output budget, which the pads alone cannot meet from the falling edge of `jtag_tck` that IEEE 1149.1 asks for, and `electrical` and `routing`, only on the two items of the sign-off command's own (`tool:` rows in `signoff/pending`): the tri-state pads' capacitance and the pads' TopMetal2 bond openings. Own checks stand in for those two, as below.
 
 Each release is named by the commit that builds it, since the repository keeps no tags. Release 1.0 is the routed layout; 1.1 and 1.2 are functional ECOs on it, each with its RTL and bench changes as patches in `eco/`, applied by make to a copy, while the frozen RTL, bench and 1.0 scripts stay as release 1.0 built them.
 
 ## Release 1.2
 
-Release 1.2 moves `jtag_tdo` and its driver to the falling edge of `jtag_tck`, as IEEE 1149.1 requires (`doc/interface.rst`, TAP and Releases). The TAP's two output registers keep their place, their chain and their rising edge, and two latches that are open while `jtag_tck` is low now stand between them and the pad (`eco/1p2/tap.patch`). `eco/tdo_latch.tcl` adds them to release 1.1's layout, and the held route and splice of release 1.1 route the six changed nets. The layout `eco_1p2` is what `make signoff` builds from a clean checkout of commit ⟨COMMIT⟩: release 1.0's layout, release 1.1's ECO on it, release 1.2's ECO on that, the sign-off run and the own checks. Its figures come from run r12, and its run record is `runs/final_7.rst`.
+Release 1.2 moves `jtag_tdo` and its driver to the falling edge of `jtag_tck`, as IEEE 1149.1 requires (`doc/interface.rst`, TAP and Releases). The TAP's two output registers keep their place, their chain and their rising edge, and two latches that are open while `jtag_tck` is low now stand between them and the pad (`eco/1p2/tap.patch`). `eco/tdo_latch.tcl` adds them to release 1.1's layout, and the held route and splice of release 1.1 route the six changed nets. The layout `eco_1p2` is what `make signoff` builds from a clean checkout of commit `fd9bf78`: release 1.0's layout, release 1.1's ECO on it, release 1.2's ECO on that, the sign-off run and the own checks. Its figures come from run r12, and its run record is `runs/final_7.rst`.
 
-- Sign-off (`signoff run signoff/queich_usbl_1p2.toml --record`, run r12): SIGNOFF ⟨VERDICT⟩, ⟨PASSED⟩ checks passed, `lock`, `frozen`, `equiv`, `goals`, `drc`, `lvs`, `gatesim` and `mutants` among them (⟨SIGNOFF_TIME⟩ at `-j 12`). This first whole run of the configuration wrote its row to `runs/signoff.csv`.
-- `slack` is open on `jtag_tdo` alone: launched from the falling edge, it misses the 45 ns output budget by 1.959 ns in `func` and `bist` at the slow corner, and the test modes' 22 ns budget by 3.959, 1.444 and 0.161 ns at the slow, typical and fast corners. The board driver, the `jtag_tck` input pad and the `jtag_tdo` pad into 10 pF take 5.67 ns of the 4.75 ns that the budget leaves after the falling edge at the slow corner, before any clock tree or latch. The constraint stays at 45 ns with no exception, and each miss stands in `signoff/pending`. Every other item holds: ⟨SLACK_SUMMARY⟩.
+- Sign-off (`signoff run signoff/queich_usbl_1p2.toml --record`, run r12): SIGNOFF OPEN, 27 checks passed, `lock`, `frozen`, `equiv`, `goals`, `drc`, `lvs`, `gatesim` and `mutants` among them (15:00 to 16:51, 1 h 51 min at `-j 12`). This first whole run of the configuration wrote its row to `runs/signoff.csv`.
+- `slack` is open on `jtag_tdo` alone: launched from the falling edge, it misses the 45 ns output budget by 1.959 ns in `func` and `bist` at the slow corner, and the test modes' 22 ns budget by 3.959, 1.444 and 0.161 ns at the slow, typical and fast corners. The board driver, the `jtag_tck` input pad and the `jtag_tdo` pad into 10 pF take 5.67 ns of the 4.75 ns that the budget leaves after the falling edge at the slow corner, before any clock tree or latch. The constraint stays at 45 ns with no exception, and each miss stands in `signoff/pending`. Every other item holds: setup +0.142 ns (`func` and `bist`, slow), hold +0.101 ns (fast, every mode), removal +0.173 ns and recovery +1.078 ns, as in releases 1.0 and 1.1.
 - The ECO added 2 latches and moved, resized or removed no cell; `nets_rerouted` is 6 against the bound of 20, all of them its own (the two registers' outputs, the two pad nets, one `jtag_tck` leaf net and one reset net), and `frozen` passes with the latches and the two registers' new names under its exceptions.
-- The bench of release 1.2 adds the run `tdo_edges`, which fails on release 1.1's RTL (18 changes of `jtag_tdo` while `jtag_tck` is high) and passes on release 1.2's. ⟨BENCH⟩
-- Own checks on `eco_1p2` (`make eco12-own-checks`): ⟨OWN⟩
+- The bench of release 1.2 adds the run `tdo_edges`, which fails on release 1.1's RTL (18 changes of `jtag_tdo` while `jtag_tck` is high) and passes on release 1.2's. The bench passes 15 of 15 items with ten runs (`bench_bist_cycles` 5,208, unchanged), the gate-level bench 20 of 20 on both netlists, 98.5% of lines and 96.0% of branches are covered, and 27 of 30 mutants (90%) and 17 of 20 in control logic (85%) are caught.
+- Own checks on `eco_1p2` (`make eco12-own-checks`): every one passes (run r12): scan shift through all six chains in 2,815 cycles, the four-state reset check, hold buffers 1.55% of the cell area (966 delay cells), every accumulator loop in one cycle (+1.100 ns worst), the smallest SRAM clock lead +0.020 ns, 957,314 router segments none above Metal5, the final floorplan check over all 8,237 scan flops with an empty keep-out corner in the GDS, and the hand-off views in `build/handoff_eco_1p2` read back equal to the sign-off run in all 12 modes and corners, with a GDS of one top cell 2,822 um square. The failing twins were not run on `eco_1p2`; the hold-share twins were run on base's placed database of run r12.
 
 ## Release 1.1
 
@@ -31,7 +31,7 @@ Release 1.1 adds a dropped-record interrupt (STATUS.RECORD_DROPPED, CONTROL.DROP
 
 ## Release 1.0
 
-Release 1.0 is the layout `eco3` that `make eco3-layout` and `make release-1.0` build from a clean checkout of commit `2a9a3eb`, with its hand-off views. Its figures come from run v1.0 (3 h 14 min), and its run record is `runs/final_5.rst`. Run r10b and run r12 rebuilt it with the same wires (428,191 vias in base's detailed route).
+Release 1.0 is the layout `eco3` that `make signoff` builds from a clean checkout of commit `2a9a3eb`, with its hand-off views; at later commits `make eco3-layout` and `make release-1.0` build it. Its figures come from run v1.0 (3 h 14 min), and its run record is `runs/final_5.rst`. Run r10b and run r12 rebuilt it with the same wires (428,191 vias in base's detailed route).
 
 - Sign-off: SIGNOFF OPEN, 28 checks passed, open only `electrical` and `routing` on their `tool:` rows. `signoff run --release` fails on the same two items.
 - Setup +0.142 ns and hold +0.101 ns, IR 0.34% and 0.28%, power 52.54 mW, no DRC marker, LVS clean, coverage 98.2% and 95.6%, mutants 27 of 30 and 17 of 20.
@@ -39,38 +39,40 @@ Release 1.0 is the layout `eco3` that `make eco3-layout` and `make release-1.0` 
 
 ## Targets and results
 
-Figures come from run v1.0, `make signoff` in one command in a fresh clone of commit `2a9a3eb`, unless another run is named. `runs/signoff.csv` holds the figures of run padcut (final_4), against which run v1.0's `record` check passed within 2%. The run record is `runs/final_5.rst`.
+Figures are release 1.2's, from run r12: the sign-off run of `eco_1p2` (`signoff run signoff/queich_usbl_1p2.toml -j 12 --record` at commit `fd9bf78`) and the own checks on it, unless another run is named. That first whole run of the configuration wrote its figures to `runs/signoff.csv`, against which later runs' `record` check compares. The run record is `runs/final_7.rst`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| setup and hold, `func`, `bist`, `shift`, `capture`, slow, typical and fast | met | met in all 84 items: setup +0.142 ns (`func`, `bist`, slow), hold +0.101 ns (fast, every mode), removal +0.173 ns, recovery +1.078 ns | sign-off, `slack` |
+| setup and hold, `func`, `bist`, `shift`, `capture`, slow, typical and fast | met | met in 76 of 84 items: setup +0.142 ns (`func`, `bist`, slow), hold +0.101 ns (fast, every mode), removal +0.173 ns, recovery +1.078 ns; the 8 others miss only on `jtag_tdo` (next row) | sign-off, `slack` |
+| `jtag_tdo` output budget, launched on the falling edge of `jtag_tck` | 45 ns (22 ns in `shift` and `capture`) | **missed**: -1.959 ns in `func` and `bist` at the slow corner (met at typical, +0.556 ns, and fast), -3.959, -1.444 and -0.161 ns in `shift` and `capture`; the two pads and the board driver alone take 5.67 ns of the 4.75 ns left after the falling edge | sign-off, `slack` |
 | clock slew, latency, skew | within the limits | met in 38 items (clock slew 124.2 ps worst against 150 ps) | sign-off, `clocks` |
 | static IR drop at the workload's power, each rail | 1.6% | 0.34% on VDD (4.13 mV), 0.28% on VSS (3.32 mV) | sign-off, `ir` |
-| power at the workload | | 52.54 mW (38.47 internal, 14.06 switching, 0.02 leakage; 18.55 in the clock trees, 8.41 in the macros), `clk` at 8.333 ns, over the window 18,840,738 to 25,582,210 ns of the `workload` run | sign-off, `power` |
-| hold buffers | under 8% of cell area | 0.68% (425 delay cells) | `make hold-share` on `eco3` |
-| DRC (kit deck, density included) | no marker | none (863 rules and the density deck); 859 in run clean, before the power grid stage kept the pad straps' cuts clear | sign-off, `drc` |
+| power at the workload | | 52.56 mW (38.48 internal, 14.06 switching, 0.02 leakage; 18.55 in the clock trees, 8.41 in the macros), `clk` at 8.333 ns, over the window 18,840,738 to 25,582,210 ns of the `workload` run | sign-off, `power` |
+| hold buffers | under 8% of cell area | 1.55% (966 delay cells, the test-mode ones included) | `make hold-share` on `eco_1p2` |
+| DRC (kit deck, density included) | no marker | none (863 rules and the density deck) | sign-off, `drc` |
 | LVS | clean | clean (no open, no short, GDS and database the same) | sign-off, `lvs` |
 | antennas | none | none | sign-off, `antenna` |
 | router violations, overflow | 0 | 0, 0 | sign-off, `routing`; the rounds' global route |
 | slew, capacitance, fanout | within Liberty and SDC | met on every net; the command's item on the two tri-state pads' load stays open (`tool:`, below) | sign-off, `electrical` |
-| signal routing on Metal1 to Metal5 | nothing above Metal5 | router wires: none (955,941 segments, `make wire-layers`); the command also counts the pads' TopMetal2 bond openings | sign-off, `routing`; `make wire-layers` |
+| signal routing on Metal1 to Metal5 | nothing above Metal5 | router wires: none (957,314 segments, `make wire-layers`); the command also counts the pads' TopMetal2 bond openings | sign-off, `routing`; `make wire-layers` |
 | `bench_corr_cycles` | 2,500 | 2,330 | sign-off, `bench` |
 | `bench_steer_cycles` | 2,500 | 673 | same |
 | `bench_bist_cycles` | 20,000 | 5,208 | same |
-| bench time, twelve runs at most | 40 s | 109 s over 7 runs in the sign-off run, beside its other checks; 90 s alone (run function_tb at `1b4c6d9`): **missed** | sign-off, `bench` |
-| gate-level bench, synthesized and final netlist | pass | pass, 14 of 14 (every run, four starts, both netlists) | sign-off, `gatesim` |
-| RTL line and branch coverage | 90% | 98.2% of lines, 95.6% of branches | sign-off, `coverage` |
+| bench time, twelve runs at most | 40 s | 411 s over 10 runs in the sign-off run, beside its other checks: **missed** | sign-off, `bench` |
+| gate-level bench, synthesized and final netlist | pass | pass, 20 of 20 (every run, four starts, both netlists) | sign-off, `gatesim` |
+| RTL line and branch coverage | 90% | 98.5% of lines, 96.0% of branches | sign-off, `coverage` |
 | mutants caught, all modules / control | 85% / 70% | 27 of 30 (90%; 3 others proved equivalent) / 17 of 20 (85%) | sign-off, `mutants` |
-| equivalence to the synthesized netlist and to the RTL, crossings, structure | pass | pass (8,235 registers proved equal; 8,330 crossings, every one listed) | sign-off |
-| scan shift through all six chains, final netlist | pass | pass, chains of 1,372 to 1,373 flops, 2,815 cycles | `make scan-shift` on `eco3` |
-| no unknown control output after reset (Icarus), final netlist | none | none | `make reset-xcheck` on `eco3` |
-| each lane's accumulator loop in one cycle | slack >= 0, no multicycle | +1.100 ns worst (lane 0) | `make accumulator-loop` on `eco3` |
-| SRAM clock no later than its read registers | lead >= 0 | every read register of all nine macros; smallest lead +0.020 ns (slow corner, sign-off parasitics, common-path credit included; run padcut's was +0.030 ns on bank 3, -0.040 ns without the credit) | `make macro-clock-lead` on `eco3` |
-| every core supply pad strapped to its ring, keep-out corner empty on every layer of the GDS | pass | pass: all ten pads strapped, read registers on leaf nets, nothing in the corner but the 9 no-fill markers | `make floorplan-final` on `eco3` |
-| hand-off views read back, worst slack against sign-off | within 10 ps | pass, every mode and corner equal to sign-off to 0.1 ps; GDS top cell and size | `make handoff-readback` |
-| each own check fails on a broken copy | fails | every one failed as it must on this build's `eco3` | `make own-checks-fails` |
-| cells | about 31,000 estimated by the plan, at most 62,000 | 58,074 placed with `LANES` = 3, the bottom of its range (45,357 logic cells after synthesis, buffers and ties aside) | sign-off, `placement` and `size` |
-| utilization by the plan's definition | 52% at RTL freeze | 52.3% on `eco3` (1,017,481 um2 of cells) | `make floorplan-final` |
+| equivalence to the synthesized netlist and to the RTL, crossings, structure | pass | pass (8,239 registers and latches proved equal; 8,334 crossings, every one listed) | sign-off |
+| ECO bounds against release 1.1's layout | `cells_added` 10, `nets_rerouted` 20 | 4 (the 2 latches, and the 2 renamed registers, which the command counts as added and removed), 6 | sign-off, `goals`, `frozen` |
+| scan shift through all six chains, final netlist | pass | pass, chains of 1,372 to 1,373 flops, 2,815 cycles | `make scan-shift` on `eco_1p2` |
+| no unknown control output after reset (Icarus), final netlist | none | none | `make reset-xcheck` on `eco_1p2` |
+| each lane's accumulator loop in one cycle | slack >= 0, no multicycle | +1.100 ns worst (lane 0) | `make accumulator-loop` on `eco_1p2` |
+| SRAM clock no later than its read registers | lead >= 0 | every read register of all nine macros; smallest lead +0.020 ns on bank 3 (slow corner, sign-off parasitics, common-path credit included; -0.051 ns without the credit) | `make macro-clock-lead` on `eco_1p2` |
+| every core supply pad strapped to its ring, keep-out corner empty on every layer of the GDS | pass | pass: all ten pads strapped, read registers on leaf nets, nothing in the corner but the 9 no-fill markers | `make floorplan-final` on `eco_1p2` |
+| hand-off views read back, worst slack against sign-off | within 10 ps | pass, every mode and corner equal to sign-off to 0.1 ps (`jtag_tdo`'s misses included); GDS top cell and size | `make handoff-readback` with `eco12-own-checks`' settings |
+| each own check fails on a broken copy | fails | every one failed as it must on `eco3` (run v1.0); not run on `eco_1p2`, but for the hold-share twins on base's placed database (run r12) | `make own-checks-fails` |
+| cells | about 31,000 estimated by the plan, at most 62,000 | 58,137 placed with `LANES` = 3, the bottom of its range (45,049 logic cells after synthesis, buffers and ties aside) | sign-off, `placement` and `size` |
+| utilization by the plan's definition | 52% at RTL freeze | 52.4% on `eco_1p2` (1,018,111 um2 of cells) | `make floorplan-final` |
 | die area | at most 7,963,684 um2 | 7,963,684 um2 (2,822 um square) | sign-off, `goals` |
 
 ## Status
@@ -89,17 +91,20 @@ Closed:
 - Scan (six chains by location, lockups at every clock change), clock trees with the macros clocked ahead of their read registers, detailed routing, antenna repair, three ECO rounds on the sign-off parasitics, fill (own Activ, GatPoly and Metal1 tiles, the kit's metal fill, own Metal2 to Metal5 bars in the sparse tiles) and the GDS with seal ring.
 - Hand-off: `make handoff` builds the views of the signed-off layout, `make handoff-readback` reads them back, and `doc/pinout.rst`, `doc/test.rst` and `doc/integration.rst` describe the chip for integration and test.
 - The sign-off run on `eco3` ends in SIGNOFF OPEN with 28 checks passed, and the own checks pass on the final netlist and layout. Each own check was seen to fail on a broken copy of this build's layout (`make own-checks-fails`, run v1.0).
+- Release 1.2: `jtag_tdo` and its driver change on the falling edge of `jtag_tck`, through two latches after the TAP's output registers, by an ECO of 2 cells and 6 rerouted nets on release 1.1's layout. Its sign-off run ends in SIGNOFF OPEN with 27 checks passed, and its own checks pass (run r12).
+- The hold-buffer share counts every cell that a hold repair adds, the test-mode delay cells included, and fails on a delay cell under any other name: 1.55% on `eco3`, `eco_1p1` and `eco_1p2` (run r12).
 
 Open, each with its figure in `signoff/pending`, or in this list:
-- The two tri-state pads (`spi_miso`, `jtag_tdo`), listed as the command's: it adds their own pad-pin capacitance (0.345 pF slow, 0.33 pF typical, 0.32 pF fast in the pad's Liberty) to the 10 pF board load and holds the sum to the pad's 10 pF delay-table range. The board load in the constraints is exactly the specification's 10 pF, which stands in, and no layout change can meet the item. Tried again with signoff 1.6d on `eco3`: unchanged.
-- The routing check's top layer, listed as the command's: the 33 signal pads' bond openings and pad pins are drawn by the kit on TopMetal2, and the command counts them, as ports, as signal nets above Metal5. The router's own wires stay on Metal2 to Metal5 (`make wire-layers`), which stands in. Tried again with signoff 1.6d on `eco3`: unchanged.
-- The cell count, 58,074 placed, is about 87% over the plan's estimate of 31,000, mostly in the correlator lanes, the bearing unit and the host interface's FIFO. `LANES` = 3 is the bottom of its range. The function was neither padded nor cut, and the size check passes.
-- The bench takes 90 to 111 s against 40 s (109 s in run v1.0), which makes gate simulation and mutants slow. The simulation runs about 210,000 core cycles a second, and each burst needs about 1,100 baseband samples of 2,500 cycles.
+- The `jtag_tdo` output budget of release 1.2, launched on the falling edge: -1.959 ns in `func` and `bist` at the slow corner, and -3.959, -1.444 and -0.161 ns against the test modes' 22 ns. At the slow corner the board driver (0.25 ns), the `jtag_tck` input pad (0.87 ns) and the `jtag_tdo` pad into 10 pF (4.55 ns) take 5.67 ns of the 4.75 ns that the budget leaves after the falling edge and the uncertainty, before the clock tree (0.48 ns) and the latch (0.57 ns), so no layout can meet it with these pads. The constraint stays at 45 ns with no exception.
+- The two tri-state pads (`spi_miso`, `jtag_tdo`), listed as the command's: it adds their own pad-pin capacitance (0.345 pF slow, 0.33 pF typical, 0.32 pF fast in the pad's Liberty) to the 10 pF board load and holds the sum to the pad's 10 pF delay-table range. The board load in the constraints is exactly the specification's 10 pF, which stands in, and no layout change can meet the item. Tried again with signoff 1.6d on `eco3`, and on `eco_1p2` in run r12: unchanged.
+- The routing check's top layer, listed as the command's: the 33 signal pads' bond openings and pad pins are drawn by the kit on TopMetal2, and the command counts them, as ports, as signal nets above Metal5. The router's own wires stay on Metal2 to Metal5 (`make wire-layers`), which stands in. Tried again with signoff 1.6d on `eco3`, and on `eco_1p2` in run r12: unchanged.
+- The cell count, 58,137 placed in release 1.2 (58,074 in 1.0), is about 87% over the plan's estimate of 31,000, mostly in the correlator lanes, the bearing unit and the host interface's FIFO. `LANES` = 3 is the bottom of its range. The function was neither padded nor cut, and the size check passes.
+- Release 1.0's bench takes 90 to 111 s against 40 s (109 s in run v1.0), which makes gate simulation and mutants slow. The simulation runs about 210,000 core cycles a second, and each burst needs about 1,100 baseband samples of 2,500 cycles.
 - Mutants: 27 of 30. Mutant 22 (the equalizer MAC's cancel held low) changes no output and is replaced only when its proof ends within the command's time. An unproved mutant 22 leaves 26 of 30, at the bar, and that happened in run slowbuild, a `make signoff` of `49c51f6` on another machine of this kind, where its proof did not end in time (26 of 30, 86.7%). The restart test's TDM pauses were placed by tracing the RTL at seed 1, so a change of the RTL's cycle timing can move the restart off those cycles while the runs still pass. The three survivors change nothing that a port shows (a lane clock gate forced on, the replica read in its write slot, an equalizer sample bank rewritten before use).
-- `signoff run --release` cannot pass while the two `tool:` items stay open (above).
-- Release 1.1's bench takes 334 to 341 s against 40 s. Its two new runs need five records each to make a drop, and at gate level each start of `drop_irq` took over 20 min and each of `drop_resets` over 35 min in run eco11_held's sign-off, which makes that sign-off run the longest step of a build of both releases.
-- Both releases have not yet been built by one `make signoff` from a clean checkout. Run r10b built release 1.0 that way in two parts, and release 1.1 was built and signed off by its own targets in another work tree, so the build time of both in one command is not measured.
-- `signoff run --release` has not run on the ECO layout.
+- `signoff run --release` cannot pass while the two `tool:` items and the `jtag_tdo` budget stay open (above), and it was not run on release 1.1 or 1.2.
+- The bench of releases 1.1 and 1.2 takes 411 s over ten runs in run r12's sign-off run against 40 s. Its runs `drop_irq` and `drop_resets` need five records each to make a drop, and at gate level each start of `drop_resets` took about an hour, which makes gate simulation (6,617 s) and mutants (6,131 s) the longest parts of release 1.2's sign-off run.
+- The failing twins of the own checks were not run on `eco_1p1` or `eco_1p2`. The floorplan check's chain tracer now steps through a latch only where the stitch named it `scan_lockup_*`, after it read release 1.2's TDO latch as a lockup and stopped chain 2 on `eco_1p2` (run r12); no twin with a chain through another latch was made for that change.
+- Releases 1.0 and 1.1 were rebuilt in run r12 only up to their final databases, and their sign-off runs were not repeated (`make release-1.0`, `make release-1.1`).
 
 ## Building and testing
 
@@ -107,17 +112,19 @@ The test command, which CI (`.ci/run`) calls step by step, is
 
     make test
 
-It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement (`make place`), `signoff run --early` on the placed database and the floorplan check (`make check-floorplan`, and `make check-floorplan-fails`, which must see it fail on a database with a macro turned and on one with a supply pad's strap removed). Other targets:
+It runs `signoff run --only lock,design,bench,coverage,mutants` on release 1.0's sources, the bench of release 1.2 on its patched copy (`make bench-1.2`), the flow through placement (`make place`), `signoff run --early` on the placed database and the floorplan check (`make check-floorplan`, and `make check-floorplan-fails`, which must see it fail on a database with a macro turned and on one with a supply pad's strap removed). Other targets:
 
 | Target | Does |
 |---|---|
 | `make cases` | regenerates `tests/cases/` from the model (needs Python with numpy) |
 | `make synth`, `make floorplan`, `make place`, `make groute` | flow stages; each saves a database under `build/flow` |
 | `make cts`, `make route`, `make eco`, `make final` | the back end of the base layout to GDS |
-| `make signoff` | the whole level: the base layout to GDS, the sign-off command's parasitics of it, the three ECO rounds on those parasitics (`eco`, `eco2`, `eco3`, each extracted again by the command), the whole sign-off run on `eco3`, the own checks and the hand-off views (`release-1.0`), and beside them release 1.1 (`release-1.1`); `ROUND_CHECKS=all` judges every round whole |
+| `make signoff` | release 1.2 from a clean checkout: release 1.0's layout (`make eco3-layout`: the base layout, the sign-off command's parasitics of it and the three ECO rounds `eco`, `eco2`, `eco3`, each extracted again by the command), release 1.1's ECO on it, release 1.2's ECO on that to GDS, the sign-off run of `eco_1p2` and its own checks with the hand-off views (`release-1.2`) |
+| `make release-1.0`, `make release-1.1`, `make rounds-gds` | release 1.0's GDS, sign-off run, own checks and hand-off views; release 1.1's sign-off run, scan hops and own checks; the earlier rounds' GDS |
 | `make eco11-final`, `make eco11-signoff`, `make eco11-own-checks`, `make eco11-scan-hops`, `make eco11-handoff`, `make eco11-rerouted` | release 1.1: the patched copy, its synthesis, the plan, the ECO stage with the held route to GDS, its sign-off, its own checks and hand-off views in `build/handoff_eco_1p1`, the shift slack of the new scan hops, and the nets whose wires differ from release 1.0's |
+| `make eco12-final`, `make eco12-signoff`, `make eco12-own-checks`, `make eco12-own-checks-fails`, `make eco12-handoff`, `make eco12-rerouted` | release 1.2: the patched copy and its synthesis, the latch stage with the held route to GDS, its sign-off (`ECO12_SIGNOFF_FLAGS` passes flags such as `--record`), its own checks, their failing twins and hand-off views in `build/handoff_eco_1p2`, and the nets whose wires differ from release 1.1's |
 | `make own-checks`, `make own-checks-fails` | scan shift simulation, four-state reset check, hold-buffer share, accumulator loop, wire layers, the final floorplan check with the keep-out corner of the GDS, the SRAM clock lead and the hand-off views' read-back, on `eco3`, and each on a broken copy |
 | `make handoff`, `make handoff-readback` | the hand-off views of the signed-off variant in `build/handoff` (GDS, abstract LEF, Liberty per corner, netlists with and without supply pins, SPEF per corner, SDC per mode), and their read-back by OpenROAD and KLayout |
 | `make pinout`, `make scan-chains` | the pinout document from the final database, and the scan chains' segments |
 
-Stages rerun when the content of their scripts, settings, constraints or RTL changes, not on dates (`flow/content.mk`). The project needs the `signoff` command (the project's sign-off, version 1.6), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2 kit with its SRAM and I/O libraries under `$PDK_ROOT`. `build/` holds every generated file and is not committed. A whole `make signoff` of release 1.0 alone from a clean checkout took 3 h 14 min with the own checks and the hand-off views (run v1.0, commit `2a9a3eb`, eight threads a stage, on a machine of 15 cores). Run r10b rebuilt release 1.0 in 3 h 56 min on such a machine with the release 1.1 runs beside it, and the stage times of both runs are in `runs/final_6.rst`. No `make signoff` of both releases has run in one command yet.
+Stages rerun when the content of their scripts, settings, constraints or RTL changes, not on dates (`flow/content.mk`). The project needs the `signoff` command (the project's sign-off, version 1.6), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2 kit with its SRAM and I/O libraries under `$PDK_ROOT`. `build/` holds every generated file and is not committed. Run r12 built release 1.2 from an empty build folder on a machine of 15 cores in the steps of `make signoff`: release 1.0's layout in 1 h 52 min, release 1.1's ECO in 8 min, release 1.2's ECO and GDS in 12 min, the sign-off run in 1 h 51 min at twelve threads (`SIGNOFF_CORES=12`) and the own checks in about 20 min, about 4 h 25 min in all (`runs/final_7.rst`). A whole `make signoff` of release 1.0 alone took 3 h 14 min (run v1.0, commit `2a9a3eb`).
