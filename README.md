@@ -12,11 +12,11 @@ Each release is named by the commit that builds it, since the repository keeps n
 
 ## Release 1.2
 
-Release 1.2 moves `jtag_tdo` and its driver to the falling edge of `jtag_tck`, as IEEE 1149.1 requires (`doc/interface.rst`, TAP and Releases). The TAP's two output registers keep their place, their chain and their rising edge, and two latches that are open while `jtag_tck` is low now stand between them and the pad (`eco/1p2/tap.patch`). `eco/tdo_latch.tcl` adds them to release 1.1's layout, and the held route and splice of release 1.1 route the six changed nets. The layout `eco_1p2` is what `make signoff` builds from a clean checkout of commit `fd9bf78`: release 1.0's layout, release 1.1's ECO on it, release 1.2's ECO on that, the sign-off run and the own checks. Its figures come from run r12, and its run record is `runs/final_7.rst`.
+Release 1.2 moves `jtag_tdo` and its driver to the falling edge of `jtag_tck`, as IEEE 1149.1 requires (`doc/interface.rst`, TAP and Releases). The TAP's two output registers keep their place, their chain and their rising edge, and two latches that are open while `jtag_tck` is low now stand between them and the pad (`eco/1p2/tap.patch`). `eco/tdo_latch.tcl` adds them to release 1.1's layout, and the held route and splice of release 1.1 route the six changed nets. The layout `eco_1p2` is what `make signoff` builds from a clean checkout of commit `fd9bf78`: release 1.0's layout, release 1.1's ECO on it, release 1.2's ECO on that, the sign-off run and the own checks. Run r12 ran those steps one by one, and its figures and run record (`runs/final_7.rst`) are release 1.2's. The commits after `fd9bf78` change the floorplan check's chain tracer, which had misread the new latch (below), documents, records and the wording of pending rows.
 
 - Sign-off (`signoff run signoff/queich_usbl_1p2.toml --record`, run r12): SIGNOFF OPEN, 27 checks passed, `lock`, `frozen`, `equiv`, `goals`, `drc`, `lvs`, `gatesim` and `mutants` among them (15:00 to 16:51, 1 h 51 min at `-j 12`). This first whole run of the configuration wrote its row to `runs/signoff.csv`.
 - `slack` is open on `jtag_tdo` alone: launched from the falling edge, it misses the 45 ns output budget by 1.959 ns in `func` and `bist` at the slow corner, and the test modes' 22 ns budget by 3.959, 1.444 and 0.161 ns at the slow, typical and fast corners. The board driver, the `jtag_tck` input pad and the `jtag_tdo` pad into 10 pF take 5.67 ns of the 4.75 ns that the budget leaves after the falling edge at the slow corner, before any clock tree or latch. The constraint stays at 45 ns with no exception, and each miss stands in `signoff/pending`. Every other item holds: setup +0.142 ns (`func` and `bist`, slow), hold +0.101 ns (fast, every mode), removal +0.173 ns and recovery +1.078 ns, as in releases 1.0 and 1.1.
-- The ECO added 2 latches and moved, resized or removed no cell; `nets_rerouted` is 6 against the bound of 20, all of them its own (the two registers' outputs, the two pad nets, one `jtag_tck` leaf net and one reset net), and `frozen` passes with the latches and the two registers' new names under its exceptions.
+- The ECO added 2 latches and renamed the two registers, which the command counts as 4 cells added and 2 removed (`cells_added` 4 against the bound of 10); it moved or resized no cell. `nets_rerouted` is 6 against the bound of 20, all of them its own (the two registers' outputs, the two pad nets, one `jtag_tck` leaf net and one reset net), and `frozen` passes with the latches and the two registers' new names under its exceptions.
 - The bench of release 1.2 adds the run `tdo_edges`, which fails on release 1.1's RTL (18 changes of `jtag_tdo` while `jtag_tck` is high) and passes on release 1.2's. The bench passes 15 of 15 items with ten runs (`bench_bist_cycles` 5,208, unchanged), the gate-level bench 20 of 20 on both netlists, 98.5% of lines and 96.0% of branches are covered, and 27 of 30 mutants (90%) and 17 of 20 in control logic (85%) are caught.
 - Own checks on `eco_1p2` (`make eco12-own-checks`): every one passes (run r12): scan shift through all six chains in 2,815 cycles, the four-state reset check, hold buffers 1.55% of the cell area (966 delay cells), every accumulator loop in one cycle (+1.100 ns worst), the smallest SRAM clock lead +0.020 ns, 957,314 router segments none above Metal5, the final floorplan check over all 8,237 scan flops with an empty keep-out corner in the GDS, and the hand-off views in `build/handoff_eco_1p2` read back equal to the sign-off run in all 12 modes and corners, with a GDS of one top cell 2,822 um square. The failing twins were not run on `eco_1p2`; the hold-share twins were run on base's placed database of run r12.
 
