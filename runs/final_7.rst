@@ -165,12 +165,18 @@ Own checks
 
 All passed on ``eco_1p2``: scan shift through all six chains in 2,815 cycles, the four-state reset check, hold buffers 1.55%, the accumulator loops (+1.100 ns worst), 957,314 router segments none above Metal5, the SRAM clock lead (+0.020 ns on bank 3), the final floorplan check with the keep-out corner of the GDS, and the hand-off views read back equal to the sign-off run in all 12 modes and corners (``func`` slow setup -1.9587 ns on ``jtag_tdo``, hold +0.1224 ns, difference 0.0000), with the GDS's one top cell 2,822.000 um square.
 
-The floorplan check failed first. Its chain tracer followed the first latch input on a register's output as a lockup latch, so on ``eco_1p2`` it went from ``tdo_q`` into the TDO latch and on to the pad, and reported chain 2 broken after ``tdo_q`` with 6,866 of 8,237 flops traced. The scan shift simulation had passed all six chains on the same netlist. The tracer now takes a latch as a chain step only where the stitch named it ``scan_lockup_*``, and then traced all six chains over 8,237 flops.
+The floorplan check failed first. Its chain tracer followed the first latch input on a register's output as a lockup latch, so on ``eco_1p2`` it went from ``tdo_q`` into the TDO latch and on to the pad, and reported chain 2 broken after ``tdo_q`` with 6,866 of 8,237 flops traced. The scan shift simulation had passed all six chains on the same netlist. The tracer now takes a latch as a chain step only where the stitch named it ``scan_lockup_*``, and then traced all six chains over 8,237 flops. On a copy of ``eco_1p2`` with the lockup ``scan_lockup_2_0`` renamed, it fails as it must:
+
+.. code-block:: none
+
+   FAIL chain 2 breaks after u_core/u_tap.dr_shift_q\[6\]$_DFFE_PN0P_
+   FAIL chains hold 6904 of 8237 scan flops
+   check_floorplan: 3 failures
 
 Not done
 --------
 
-- The failing twins of the own checks were not run on ``eco_1p2``, and no twin with a chain through an unnamed latch was made for the floorplan check's change.
+- TWINS_LINE
 - ``signoff run --release`` was not run; it cannot pass with the ``jtag_tdo`` rows and the two ``tool:`` rows open.
 - Releases 1.0 and 1.1 were rebuilt only to their final databases (and 1.1's GDS); their sign-off runs were not repeated.
 - ``make signoff`` was not run as one command: run r12 ran its steps one by one, with the sign-off run at ``-j 12`` and ``--record``, where the target uses ``SIGNOFF_CORES`` (8 by default) and no flags.

@@ -103,7 +103,7 @@ Open, each with its figure in `signoff/pending`, or in this list:
 - Mutants: 27 of 30. Mutant 22 (the equalizer MAC's cancel held low) changes no output and is replaced only when its proof ends within the command's time. An unproved mutant 22 leaves 26 of 30, at the bar, and that happened in run slowbuild, a `make signoff` of `49c51f6` on another machine of this kind, where its proof did not end in time (26 of 30, 86.7%). The restart test's TDM pauses were placed by tracing the RTL at seed 1, so a change of the RTL's cycle timing can move the restart off those cycles while the runs still pass. The three survivors change nothing that a port shows (a lane clock gate forced on, the replica read in its write slot, an equalizer sample bank rewritten before use).
 - `signoff run --release` cannot pass while the two `tool:` items and the `jtag_tdo` budget stay open (above), and it was not run on release 1.1 or 1.2.
 - The bench of releases 1.1 and 1.2 takes 411 s over ten runs in run r12's sign-off run against 40 s. Its runs `drop_irq` and `drop_resets` need five records each to make a drop, and at gate level each start of `drop_resets` took about an hour, which makes gate simulation (6,617 s) and mutants (6,131 s) the longest parts of release 1.2's sign-off run.
-- The failing twins of the own checks were not run on `eco_1p1` or `eco_1p2`. The floorplan check's chain tracer now steps through a latch only where the stitch named it `scan_lockup_*`, after it read release 1.2's TDO latch as a lockup and stopped chain 2 on `eco_1p2` (run r12); no twin with a chain through another latch was made for that change.
+- The failing twins of the own checks were not run on `eco_1p1` or `eco_1p2`. The floorplan check's chain tracer now steps through a latch only where the stitch named it `scan_lockup_*`, after it read release 1.2's TDO latch as a lockup and stopped chain 2 on `eco_1p2` (run r12); on a copy with a lockup renamed it fails as it must, but that copy is not one of `make own-checks-fails`' twins.
 - Releases 1.0 and 1.1 were rebuilt in run r12 only up to their final databases, and their sign-off runs were not repeated (`make release-1.0`, `make release-1.1`).
 
 ## Building and testing
