@@ -26,7 +26,7 @@ On release 1.2's RTL:
 
    tdo_edges: 4 scans, 27 bits, 10 level and 8 enable changes of jtag_tdo, 18 with jtag_tck low (the latest 0.0 ns after its falling edge) and 0 with it high
 
-A copy of the 1.2 TAP with the enable held off, and one with the enable falling a clock late, each failed the run. The bench's TAP helper read ``jtag_tdo`` 5 ns after the falling edge, which is where release 1.2 launches the next bit; it now reads 5 ns before the rising edge, as a tester strobes.
+In the sign-off run it also passed at gate level, on the synthesized and the final netlist from all four starts. A copy of the 1.2 TAP with the enable held off, and one with the enable falling a clock late, each failed the run. The bench's TAP helper read ``jtag_tdo`` 5 ns after the falling edge, which is where release 1.2 launches the next bit; it now reads 5 ns before the rising edge, as a tester strobes.
 
 Output budget from the falling edge
 -----------------------------------
@@ -173,10 +173,16 @@ The floorplan check failed first. Its chain tracer followed the first latch inpu
    FAIL chains hold 6904 of 8237 scan flops
    check_floorplan: 3 failures
 
+``make eco12-own-checks-fails`` then broke a copy of ``eco_1p2`` for each check, and every check failed as it must (17:01 to 17:06). The hold-share twins gave:
+
+.. code-block:: none
+
+   hold_share: FAIL hold buffers take 10.50% of the cell area in bad.odb, the limit is 8%
+   hold_share: FAIL 1 delay cells outside the pattern, such as delay_cell_900000
+
 Not done
 --------
 
-- TWINS_LINE
 - ``signoff run --release`` was not run; it cannot pass with the ``jtag_tdo`` rows and the two ``tool:`` rows open.
 - Releases 1.0 and 1.1 were rebuilt only to their final databases (and 1.1's GDS); their sign-off runs were not repeated.
 - ``make signoff`` was not run as one command: run r12 ran its steps one by one, with the sign-off run at ``-j 12`` and ``--record``, where the target uses ``SIGNOFF_CORES`` (8 by default) and no flags.

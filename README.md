@@ -18,7 +18,7 @@ Release 1.2 moves `jtag_tdo` and its driver to the falling edge of `jtag_tck`, a
 - `slack` is open on `jtag_tdo` alone: launched from the falling edge, it misses the 45 ns output budget by 1.959 ns in `func` and `bist` at the slow corner, and the test modes' 22 ns budget by 3.959, 1.444 and 0.161 ns at the slow, typical and fast corners. The board driver, the `jtag_tck` input pad and the `jtag_tdo` pad into 10 pF take 5.67 ns of the 4.75 ns that the budget leaves after the falling edge at the slow corner, before any clock tree or latch. The constraint stays at 45 ns with no exception, and each miss stands in `signoff/pending`. Every other item holds: setup +0.142 ns (`func` and `bist`, slow), hold +0.101 ns (fast, every mode), removal +0.173 ns and recovery +1.078 ns, as in releases 1.0 and 1.1.
 - The ECO added 2 latches and renamed the two registers, which the command counts as 4 cells added and 2 removed (`cells_added` 4 against the bound of 10); it moved or resized no cell. `nets_rerouted` is 6 against the bound of 20, all of them its own (the two registers' outputs, the two pad nets, one `jtag_tck` leaf net and one reset net), and `frozen` passes with the latches and the two registers' new names under its exceptions.
 - The bench of release 1.2 adds the run `tdo_edges`, which fails on release 1.1's RTL (18 changes of `jtag_tdo` while `jtag_tck` is high) and passes on release 1.2's. The bench passes 15 of 15 items with ten runs (`bench_bist_cycles` 5,208, unchanged), the gate-level bench 20 of 20 on both netlists, 98.5% of lines and 96.0% of branches are covered, and 27 of 30 mutants (90%) and 17 of 20 in control logic (85%) are caught.
-- Own checks on `eco_1p2` (`make eco12-own-checks`): every one passes (run r12): scan shift through all six chains in 2,815 cycles, the four-state reset check, hold buffers 1.55% of the cell area (966 delay cells), every accumulator loop in one cycle (+1.100 ns worst), the smallest SRAM clock lead +0.020 ns, 957,314 router segments none above Metal5, the final floorplan check over all 8,237 scan flops with an empty keep-out corner in the GDS, and the hand-off views in `build/handoff_eco_1p2` read back equal to the sign-off run in all 12 modes and corners, with a GDS of one top cell 2,822 um square. The failing twins were not run on `eco_1p2`; the hold-share twins were run on base's placed database of run r12.
+- Own checks on `eco_1p2` (`make eco12-own-checks`): every one passes (run r12): scan shift through all six chains in 2,815 cycles, the four-state reset check, hold buffers 1.55% of the cell area (966 delay cells), every accumulator loop in one cycle (+1.100 ns worst), the smallest SRAM clock lead +0.020 ns, 957,314 router segments none above Metal5, the final floorplan check over all 8,237 scan flops with an empty keep-out corner in the GDS, and the hand-off views in `build/handoff_eco_1p2` read back equal to the sign-off run in all 12 modes and corners, with a GDS of one top cell 2,822 um square. Each own check failed as it must on a broken copy of `eco_1p2` (`make eco12-own-checks-fails`, run r12), the new hold-share twins included (10.50% under the test-mode stage's names, and one delay cell under another name).
 
 ## Release 1.1
 
@@ -70,7 +70,7 @@ Figures are release 1.2's, from run r12: the sign-off run of `eco_1p2` (`signoff
 | SRAM clock no later than its read registers | lead >= 0 | every read register of all nine macros; smallest lead +0.020 ns on bank 3 (slow corner, sign-off parasitics, common-path credit included; -0.051 ns without the credit) | `make macro-clock-lead` on `eco_1p2` |
 | every core supply pad strapped to its ring, keep-out corner empty on every layer of the GDS | pass | pass: all ten pads strapped, read registers on leaf nets, nothing in the corner but the 9 no-fill markers | `make floorplan-final` on `eco_1p2` |
 | hand-off views read back, worst slack against sign-off | within 10 ps | pass, every mode and corner equal to sign-off to 0.1 ps (`jtag_tdo`'s misses included); GDS top cell and size | `make handoff-readback` with `eco12-own-checks`' settings |
-| each own check fails on a broken copy | fails | every one failed as it must on `eco3` (run v1.0); not run on `eco_1p2`, but for the hold-share twins on base's placed database (run r12) | `make own-checks-fails` |
+| each own check fails on a broken copy | fails | every one failed as it must on `eco_1p2` | `make eco12-own-checks-fails` |
 | cells | about 31,000 estimated by the plan, at most 62,000 | 58,137 placed with `LANES` = 3, the bottom of its range (45,049 logic cells after synthesis, buffers and ties aside) | sign-off, `placement` and `size` |
 | utilization by the plan's definition | 52% at RTL freeze | 52.4% on `eco_1p2` (1,018,111 um2 of cells) | `make floorplan-final` |
 | die area | at most 7,963,684 um2 | 7,963,684 um2 (2,822 um square) | sign-off, `goals` |
@@ -103,7 +103,7 @@ Open, each with its figure in `signoff/pending`, or in this list:
 - Mutants: 27 of 30. Mutant 22 (the equalizer MAC's cancel held low) changes no output and is replaced only when its proof ends within the command's time. An unproved mutant 22 leaves 26 of 30, at the bar, and that happened in run slowbuild, a `make signoff` of `49c51f6` on another machine of this kind, where its proof did not end in time (26 of 30, 86.7%). The restart test's TDM pauses were placed by tracing the RTL at seed 1, so a change of the RTL's cycle timing can move the restart off those cycles while the runs still pass. The three survivors change nothing that a port shows (a lane clock gate forced on, the replica read in its write slot, an equalizer sample bank rewritten before use).
 - `signoff run --release` cannot pass while the two `tool:` items and the `jtag_tdo` budget stay open (above), and it was not run on release 1.1 or 1.2.
 - The bench of releases 1.1 and 1.2 takes 411 s over ten runs in run r12's sign-off run against 40 s. Its runs `drop_irq` and `drop_resets` need five records each to make a drop, and at gate level each start of `drop_resets` took about an hour, which makes gate simulation (6,617 s) and mutants (6,131 s) the longest parts of release 1.2's sign-off run.
-- The failing twins of the own checks were not run on `eco_1p1` or `eco_1p2`. The floorplan check's chain tracer now steps through a latch only where the stitch named it `scan_lockup_*`, after it read release 1.2's TDO latch as a lockup and stopped chain 2 on `eco_1p2` (run r12); on a copy with a lockup renamed it fails as it must, but that copy is not one of `make own-checks-fails`' twins.
+- The failing twins of the own checks were not run on `eco_1p1`. The floorplan check's chain tracer now steps through a latch only where the stitch named it `scan_lockup_*`, after it read release 1.2's TDO latch as a lockup and stopped chain 2 on `eco_1p2` (run r12); on a copy with a lockup renamed it fails as it must, but that copy is not one of `make own-checks-fails`' twins.
 - Releases 1.0 and 1.1 were rebuilt in run r12 only up to their final databases, and their sign-off runs were not repeated (`make release-1.0`, `make release-1.1`).
 
 ## Building and testing
