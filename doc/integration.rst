@@ -346,7 +346,7 @@ Release 1.1 is the layout ``eco_1p1``, a functional ECO on release 1.0's ``eco3`
 Release 1.2
 -----------
 
-Release 1.2 is the layout ``eco_1p2``, a functional ECO on release 1.1's ``eco_1p1`` that moves ``jtag_tdo`` and its driver to the falling edge of ``jtag_tck`` (interface specification, TAP and Releases). Two latches, ``u_core.u_tap.u_tdo_latch`` and ``u_core.u_tap.u_tdo_en_latch``, stand beside the TAP between its output registers and the pad. Pads, pinout, outline, power grid, scan chains and every 1.1 cell's place are release 1.1's. Figures come from run r12 and its sign-off run.
+Release 1.2 is the layout ``eco_1p2``, a functional ECO on release 1.1's ``eco_1p1`` that moves ``jtag_tdo`` and its driver to the falling edge of ``jtag_tck`` (interface specification, Test access port and Releases). Two latches, ``u_core.u_tap.u_tdo_latch`` and ``u_core.u_tap.u_tdo_en_latch``, stand beside the TAP between its output registers and the pad. Pads, pinout, outline, power grid, scan chains and every 1.1 cell's place are release 1.1's. Figures come from run r12 and its sign-off run.
 
 .. list-table::
    :header-rows: 1

@@ -12,7 +12,7 @@ Each release is named by the commit that builds it, since the repository keeps n
 
 ## Release 1.2
 
-Release 1.2 moves `jtag_tdo` and its driver to the falling edge of `jtag_tck`, as IEEE 1149.1 requires (`doc/interface.rst`, TAP and Releases). The TAP's two output registers keep their place, their chain and their rising edge, and two latches that are open while `jtag_tck` is low now stand between them and the pad (`eco/1p2/tap.patch`). `eco/tdo_latch.tcl` adds them to release 1.1's layout, and the held route and splice of release 1.1 route the six changed nets. The layout `eco_1p2` is what `make signoff` builds from a clean checkout of commit `fd9bf78`: release 1.0's layout, release 1.1's ECO on it, release 1.2's ECO on that, the sign-off run and the own checks. Run r12 ran those steps one by one, and its figures and run record (`runs/final_7.rst`) are release 1.2's. The commits after `fd9bf78` change the floorplan check's chain tracer, which had misread the new latch (below), documents, records and the wording of pending rows.
+Release 1.2 moves `jtag_tdo` and its driver to the falling edge of `jtag_tck`, as IEEE 1149.1 requires (`doc/interface.rst`, Test access port and Releases). The TAP's two output registers keep their place, their chain and their rising edge, and two latches that are open while `jtag_tck` is low now stand between them and the pad (`eco/1p2/tap.patch`). `eco/tdo_latch.tcl` adds them to release 1.1's layout, and the held route and splice of release 1.1 route the six changed nets. The layout `eco_1p2` is what `make signoff` builds from a clean checkout of commit `fd9bf78`: release 1.0's layout, release 1.1's ECO on it, release 1.2's ECO on that, the sign-off run and the own checks. Run r12 ran those steps one by one, and its figures and run record (`runs/final_7.rst`) are release 1.2's. The commits after `fd9bf78` change the floorplan check's chain tracer, which had misread the new latch (below), documents, records and the wording of pending rows.
 
 - Sign-off (`signoff run signoff/queich_usbl_1p2.toml --record`, run r12): SIGNOFF OPEN, 27 checks passed, `lock`, `frozen`, `equiv`, `goals`, `drc`, `lvs`, `gatesim` and `mutants` among them (15:00 to 16:51, 1 h 51 min at `-j 12`). This first whole run of the configuration wrote its row to `runs/signoff.csv`.
 - `slack` is open on `jtag_tdo` alone: launched from the falling edge, it misses the 45 ns output budget by 1.959 ns in `func` and `bist` at the slow corner, and the test modes' 22 ns budget by 3.959, 1.444 and 0.161 ns at the slow, typical and fast corners. The board driver, the `jtag_tck` input pad and the `jtag_tdo` pad into 10 pF take 5.67 ns of the 4.75 ns that the budget leaves after the falling edge at the slow corner, before any clock tree or latch. The constraint stays at 45 ns with no exception, and each miss stands in `signoff/pending`. Every other item holds: setup +0.142 ns (`func` and `bist`, slow), hold +0.101 ns (fast, every mode), removal +0.173 ns and recovery +1.078 ns, as in releases 1.0 and 1.1.
@@ -127,4 +127,4 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on release 1.0's
 | `make handoff`, `make handoff-readback` | the hand-off views of the signed-off variant in `build/handoff` (GDS, abstract LEF, Liberty per corner, netlists with and without supply pins, SPEF per corner, SDC per mode), and their read-back by OpenROAD and KLayout |
 | `make pinout`, `make scan-chains` | the pinout document from the final database, and the scan chains' segments |
 
-Stages rerun when the content of their scripts, settings, constraints or RTL changes, not on dates (`flow/content.mk`). The project needs the `signoff` command (the project's sign-off, version 1.6), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2 kit with its SRAM and I/O libraries under `$PDK_ROOT`. `build/` holds every generated file and is not committed. Run r12 built release 1.2 from an empty build folder on a machine of 15 cores in the steps of `make signoff`: release 1.0's layout in 1 h 52 min, release 1.1's ECO in 8 min, release 1.2's ECO and GDS in 12 min, the sign-off run in 1 h 51 min at twelve threads (`SIGNOFF_CORES=12`) and the own checks in about 20 min, about 4 h 25 min in all (`runs/final_7.rst`). A whole `make signoff` of release 1.0 alone took 3 h 14 min (run v1.0, commit `2a9a3eb`).
+Stages rerun when the content of their scripts, settings, constraints or RTL changes, not on dates (`flow/content.mk`). The project needs the `signoff` command (the project's sign-off, version 1.6), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator 5, Icarus Verilog, KLayout and the IHP SG13G2 kit with its SRAM and I/O libraries under `$PDK_ROOT`. `build/` holds every generated file and is not committed. Run r12 built release 1.2 from an empty build folder on a machine of 15 cores in the steps of `make signoff`: release 1.0's layout in 1 h 52 min, release 1.1's ECO in 8 min, release 1.2's ECO and GDS in 12 min, the sign-off run in 1 h 51 min at twelve threads (`SIGNOFF_CORES=12`) and the own checks in 27 min, partly beside the sign-off run, 4 h 16 min in all from 12:45 to 17:00 (`runs/final_7.rst`). A whole `make signoff` of release 1.0 alone took 3 h 14 min (run v1.0, commit `2a9a3eb`).
