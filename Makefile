@@ -37,13 +37,16 @@ SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 ROUND = $(MAKE) --no-print-directory -f flow/backend.mk BACKEND_STAGES=1 FLOW_VARIANT=$(1)
 ROUND_CHECKS ?= parasitics
 
-# The newest release: release 1.0's layout, release 1.1's ECO on it and release 1.2's ECO on that, then release
-# 1.2's sign-off, own checks and hand-off views. The earlier releases are signed off by release-1.0 and
-# release-1.1, and the earlier rounds' GDS by rounds-gds.
-.PHONY: release-1.0 release-1.1 release-1.2 rounds-gds
+# The newest release: release 1.0's layout, release 1.1's ECO on it, release 1.2's ECO on that and release 1.3's
+# diodes on that, then release 1.3's sign-off, own checks and hand-off views. The earlier releases are signed
+# off by release-1.0, release-1.1 and release-1.2, and the earlier rounds' GDS by rounds-gds.
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3 rounds-gds
 signoff:
 	$(MAKE) --no-print-directory -j 1 eco3-layout
-	$(MAKE) --no-print-directory -j 1 release-1.2
+	$(MAKE) --no-print-directory -j 1 release-1.3
+
+release-1.3:
+	$(MAKE) --no-print-directory -j 1 eco13-signoff eco13-own-checks
 
 release-1.2:
 	$(MAKE) --no-print-directory -j 1 eco12-signoff eco12-own-checks

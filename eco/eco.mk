@@ -114,3 +114,30 @@ eco12-handoff:
 
 eco12-rerouted: eco12-final
 	$(MAKE) --no-print-directory -f flow/backend.mk BACKEND_STAGES=1 rerouted-nets FLOW_VARIANT=eco_1p2
+
+# Release 1.3: an antenna diode beside every signal input of each SRAM macro and beside every cell input that an
+# SRAM output drives, placed and routed on release 1.2's layout (eco/sram_diodes.tcl). The RTL, the bench and the
+# synthesized netlist are release 1.2's.
+ECO13_CONFIG = signoff/queich_usbl_1p3.toml
+ECO13_SIGNOFF = build/signoff/queich_usbl_1p3
+ECO13_CHECK_SETTINGS = CHECK_VARIANT=eco_1p3 CHECKS_OUT=build/checks/eco_1p3 SIGNOFF_CONFIG=$(ECO13_CONFIG) \
+                       HANDOFF_DIR=$(CURDIR)/build/handoff_eco_1p3 \
+                       LEAD_SPEF=$(CURDIR)/$(ECO13_SIGNOFF)/parasitics/slow_1p08V_125C.spef
+.PHONY: eco13-final eco13-signoff eco13-own-checks eco13-own-checks-fails eco13-handoff eco13-rerouted
+eco13-final: eco12-final
+	$(MAKE) --no-print-directory -f flow/backend.mk BACKEND_STAGES=1 final FLOW_VARIANT=eco_1p3
+
+eco13-signoff: eco13-final
+	signoff run $(ECO13_CONFIG) -j $(SIGNOFF_CORES) $(ECO13_SIGNOFF_FLAGS)
+
+eco13-own-checks:
+	$(MAKE) --no-print-directory -j 1 own-checks $(ECO13_CHECK_SETTINGS)
+
+eco13-own-checks-fails:
+	$(MAKE) --no-print-directory -j 1 own-checks-fails $(ECO13_CHECK_SETTINGS)
+
+eco13-handoff:
+	$(MAKE) --no-print-directory -j 1 handoff $(ECO13_CHECK_SETTINGS)
+
+eco13-rerouted: eco13-final
+	$(MAKE) --no-print-directory -f flow/backend.mk BACKEND_STAGES=1 rerouted-nets FLOW_VARIANT=eco_1p3

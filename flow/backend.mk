@@ -137,12 +137,13 @@ $(RESULTS)/5_4_eco.odb: export SIGNOFF_PARASITICS := $(SIGNOFF_PARASITICS)
 $(RESULTS)/5_4_eco.odb: $(BASE_RESULTS)/6_final.odb $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef \
                         $(call content,$(SCRIPTS)/eco_electrical.tcl $(COMMON))
 	$(call run_stage,$<,eco_electrical)
-else ifneq ($(filter eco_1p1 eco_1p2,$(FLOW_VARIANT)),)
+else ifneq ($(filter eco_1p1 eco_1p2 eco_1p3,$(FLOW_VARIANT)),)
 # Release 1.1 is a functional ECO on release 1.0's signed-off layout, planned by eco/cone_patch.py; its stage
 # scripts live with the patches in eco/. The ECO stage leaves the nets whose pins changed unrouted and lists
 # them, a scratch session routes them around every other net's wires, and only their wires and any new
 # diodes are copied back. Release 1.2 is a functional ECO on release 1.1's layout in the same three stages,
-# whose first stage puts latches between the TAP's tdo registers and the pad (eco/tdo_latch.tcl).
+# whose first stage puts latches between the TAP's tdo registers and the pad (eco/tdo_latch.tcl). Release 1.3
+# adds antenna diodes at the SRAM macros' pins to release 1.2's layout in the same way (eco/sram_diodes.tcl).
 ifeq ($(FLOW_VARIANT),eco_1p1)
 BASE_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco3
 export ECO_PLAN := $(FLOW_ROOT)/build/eco/plan.json
@@ -152,18 +153,23 @@ ECO_STAGE := eco_functional
 ECO_INPUTS := $(ECO_PLAN)
 HOP_FLOPS := u_core/u_host/drop_irq_enable_q* u_core/u_host/record_dropped_q*
 HOP_PARASITICS := $(FLOW_ROOT)/build/signoff/queich_usbl_eco/parasitics
-else
+else ifeq ($(FLOW_VARIANT),eco_1p2)
 BASE_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco_1p1
 export ECO_PREFIX := eco12_
 ECO_STAGE := tdo_latch
 ECO_INPUTS :=
+else
+BASE_RESULTS := $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/eco_1p2
+ECO_STAGE := sram_diodes
+ECO_INPUTS :=
+ECO_SCRIPTS := $(FLOW_ROOT)/eco/held_list.tcl
 endif
 ROUTE_NETS := $(RESULTS)/5_4_placed_nets.txt
 ROUTE_CELLS := $(RESULTS)/5_4_placed_cells.txt
 
 $(RESULTS)/5_4_placed.odb: SCRIPTS := $(FLOW_ROOT)/eco
 $(RESULTS)/5_4_placed.odb: $(BASE_RESULTS)/6_final.odb $(ECO_INPUTS) \
-                           $(call content,$(FLOW_ROOT)/eco/$(ECO_STAGE).tcl $(COMMON))
+                           $(call content,$(FLOW_ROOT)/eco/$(ECO_STAGE).tcl $(ECO_SCRIPTS) $(COMMON))
 	$(call run_stage,$<,$(ECO_STAGE))
 
 $(RESULTS)/5_4_held.odb: SCRIPTS := $(FLOW_ROOT)/eco

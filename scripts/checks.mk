@@ -4,13 +4,14 @@ CHECK_OPENROAD = timeout 600 openroad -exit -no_init -threads 2
 
 .PHONY: own-checks own-checks-fails scan-shift scan-shift-fails reset-xcheck reset-xcheck-fails \
         hold-share hold-share-fails accumulator-loop accumulator-loop-synth accumulator-loop-fails \
-        wire-layers wire-layers-fails floorplan-final floorplan-final-fails macro-clock-lead macro-clock-lead-fails
+        wire-layers wire-layers-fails floorplan-final floorplan-final-fails macro-clock-lead macro-clock-lead-fails \
+        antenna-strict antenna-strict-fails
 
 own-checks: scan-shift reset-xcheck hold-share accumulator-loop wire-layers floorplan-final macro-clock-lead \
-            handoff-readback
+            handoff-readback antenna-strict
 
 own-checks-fails: scan-shift-fails reset-xcheck-fails hold-share-fails accumulator-loop-fails wire-layers-fails \
-                  floorplan-final-fails macro-clock-lead-fails handoff-readback-fails
+                  floorplan-final-fails macro-clock-lead-fails handoff-readback-fails antenna-strict-fails
 
 # a fails target passes only when its check fails on a broken copy of the current input
 define expect_failure
@@ -180,3 +181,16 @@ handoff-readback-fails: handoff
 	  $(READBACK_BAD)/check_timing.log)
 	$(call expect_failure,$(call HANDOFF_CHECK,handoff_readback_bad) handoff-readback-gds \
 	  READBACK_VIEWS=$(CURDIR)/$(READBACK_BAD)/views,$(READBACK_BAD)/check_gds.log)
+
+# The antenna rules on the final GDS with a diode or driver counted only from the layer that joins it, the SRAMs'
+# own metal and gates included (scripts/antenna_strict.py); the deck takes about half an hour or more.
+ANTENNA_THREADS ?= 4
+antenna-strict:
+	$(PYTHON) scripts/antenna_strict.py --gds $(FINAL_GDS) --out $(CHECKS_OUT)/antenna_strict --threads $(ANTENNA_THREADS)
+
+# every antenna diode taken out of a copy of the final GDS
+antenna-strict-fails:
+	$(PYTHON) scripts/antenna_strict.py --gds $(FINAL_GDS) --strip-cell sg13g2_antennanp \
+	  --write $(CHECKS_OUT)/antenna_strict_bad/bad.gds
+	$(call expect_failure,$(PYTHON) scripts/antenna_strict.py --gds $(CHECKS_OUT)/antenna_strict_bad/bad.gds \
+	  --out $(CHECKS_OUT)/antenna_strict_bad --threads $(ANTENNA_THREADS),$(CHECKS_OUT)/antenna_strict_bad/check.log)
