@@ -338,3 +338,5 @@ Release 1.0 is the first layout. Release 1.1 differs from it only in the host in
 A host written for 1.0 sees no difference as long as it leaves CONTROL bit 5 at 0 and ignores STATUS bit 11. The chip identifier is the same in both; a host tells them apart by writing CONTROL bit 5 and reading it back, which reads 1 only in 1.1 and later.
 
 Release 1.2 differs from 1.1 only in the TAP: ``jtag_tdo`` and its driver change on the falling edge of ``jtag_tck``. In 1.0 and 1.1 they change on the rising edge. A tester that samples ``jtag_tdo`` on the rising edge reads the same bits from all three.
+
+Release 1.3 has release 1.2's function, registers and pins. It differs only in the layout, which adds antenna diodes at the SRAM macros' pins.

@@ -148,7 +148,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--gds", required=True)
     parser.add_argument("--top", default="queich_usbl")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out", help="folder for the deck, its log and its report (required unless --write)")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=7200, help="seconds")
     parser.add_argument("--report", help="read this report and run nothing")
@@ -162,6 +162,8 @@ def main():
         strip(args.gds, args.top, args.strip_cell, args.write)
         return
 
+    if not args.out:
+        fail("--out is required")
     os.makedirs(args.out, exist_ok=True)
     if args.report:
         report = args.report
