@@ -113,8 +113,11 @@ def holders(gds, top, boxes):
             x = (box[0] + box[2]) / 2 / dbu
             y = (box[1] + box[3]) / 2 / dbu
             probe = kdb.Box(int(x), int(y), int(x) + 1, int(y) + 1)
-            # the smallest instance over the marker, since the seal ring and fill cells span the die
-            insts = sorted(cell.each_overlapping_inst(probe), key=lambda inst: inst.bbox().area())
+            # the smallest instance over the marker but fill, since the seal ring spans the die and fill cells
+            # lie over everything
+            insts = sorted((inst for inst in cell.each_overlapping_inst(probe)
+                            if "FILL" not in layout.cell(inst.cell_index).name.upper()),
+                           key=lambda inst: inst.bbox().area())
             if insts:
                 inst = insts[0]
                 name = f"{layout.cell(inst.cell_index).name} at ({inst.bbox().left * dbu:.1f}, {inst.bbox().bottom * dbu:.1f})"
