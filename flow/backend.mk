@@ -276,10 +276,11 @@ $(REPORTS)/routed_timing.txt: $(RESULTS)/6_final.spef $(call content,$(SCRIPTS)/
 	done
 	@cat $(foreach mode,$(MODES),$(REPORTS)/routed_timing_$(mode).txt) | tee $@
 
-# a picture of the routed chip for the run records
+# a picture of the routed chip for the run records, or of IMAGE_AREA (um) into IMAGE
+IMAGE ?= runs/images/routed.png
 routed-image: $(RESULTS)/6_final.odb
 	mkdir -p $(FLOW_ROOT)/runs/images
-	cd $(FLOW_ROOT) && STAGE_IN=$< IMAGE=runs/images/routed.png \
+	cd $(FLOW_ROOT) && STAGE_IN=$< IMAGE=$(IMAGE) IMAGE_AREA="$(IMAGE_AREA)" \
 	  openroad -gui -no_init $(SCRIPTS)/routed_image.tcl < /dev/null > $(LOGS)/routed_image.log 2>&1
 
 endif
