@@ -166,14 +166,16 @@ handoff-readback: handoff
 	$(call HANDOFF_CHECK,handoff_readback) handoff-readback-gds || status=1; \
 	exit $$status
 
-# the fast corner's SPEF in place of the slow one's, and the kit's replica SRAM in place of the chip's GDS
+# the fast corner's SPEF in place of the slow one's, and the kit's replica SRAM in place of the chip's GDS, in a
+# copy of the views that the settings name (build/handoff, or an ECO's HANDOFF_DIR)
 READBACK_BAD = $(CHECKS_OUT)/handoff_readback_bad
+READBACK_VIEWS_GOOD = $(or $(HANDOFF_DIR),$(CURDIR)/build/handoff)
 handoff-readback-fails: handoff
 	rm -rf $(READBACK_BAD)/views
 	mkdir -p $(READBACK_BAD)/views
-	ln -s $(CURDIR)/build/handoff/queich_usbl.* $(CURDIR)/build/handoff/queich_usbl_*.lib $(CURDIR)/build/handoff/sdc \
+	ln -s $(READBACK_VIEWS_GOOD)/queich_usbl.* $(READBACK_VIEWS_GOOD)/queich_usbl_*.lib $(READBACK_VIEWS_GOOD)/sdc \
 	  $(READBACK_BAD)/views
-	ln -sf $(CURDIR)/build/handoff/queich_usbl_fast_1p32V_m40C.spef $(READBACK_BAD)/views/queich_usbl_slow_1p08V_125C.spef
+	ln -sf $(READBACK_VIEWS_GOOD)/queich_usbl_fast_1p32V_m40C.spef $(READBACK_BAD)/views/queich_usbl_slow_1p08V_125C.spef
 	ln -sf $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x16_c2_bm_bist.gds \
 	  $(READBACK_BAD)/views/queich_usbl.gds
 	$(call expect_failure,$(call HANDOFF_CHECK,handoff_readback_bad) handoff-readback-timing \
