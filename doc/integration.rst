@@ -334,7 +334,7 @@ Release 1.1 is the layout ``eco_1p1``, a functional ECO on release 1.0's ``eco3`
    * - static IR drop, VDD and VSS
      - 0.344%, 0.276%
      - 0.344%, 0.277%
-   * - DRC with density, LVS, antennas
+   * - DRC with density, LVS, antennas (``check_antennas``)
      - none, clean, none
      - none, clean, none
    * - hand-off views
@@ -372,7 +372,7 @@ Release 1.2 is the layout ``eco_1p2``, a functional ECO on release 1.1's ``eco_1
    * - static IR drop, VDD and VSS
      - 0.344%, 0.277%
      - 0.344%, 0.277%
-   * - DRC with density, LVS, antennas
+   * - DRC with density, LVS, antennas (``check_antennas``)
      - none, clean, none
      - none, clean, none
    * - hand-off views
@@ -380,6 +380,39 @@ Release 1.2 is the layout ``eco_1p2``, a functional ECO on release 1.1's ``eco_1
      - ``build/handoff_eco_1p2`` (``make eco12-handoff``)
 
 At 10 MHz a tester or the next device on the chain that samples ``jtag_tdo`` on the rising edge therefore sees it valid 43.3 ns before that edge at the slow corner, against the 45 ns that the budget leaves the board, and for the whole next half period after it (output hold +51.619 ns at the fast corner, run r12).
+
+Release 1.3
+-----------
+
+Release 1.3 is the layout ``eco_1p3``: release 1.2's ``eco_1p2`` with antenna diodes (``sg13g2_antennanp``) in front of every signal input of the nine SRAM macros, beside every cell input that an SRAM output drives, and beside every cell input within 10% of the antenna limit. Function, registers, pins, pads, outline, power grid, scan chains and every 1.2 cell's place are release 1.2's; only the nets that the diodes join were routed again. Figures come from run r13 and its sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.2 (run r12; antennas run r13)
+     - Release 1.3 (run r13)
+   * - placed cells
+     - 58,137
+     - 61,094 (2,957 diodes added, 2,143 nets rerouted)
+   * - antennas on the GDS, the SRAMs' own metal and gates counted, a diode counted from the layer that joins it (``make antenna-strict``)
+     - 32 gates over 200 on 16 nets (15 into SRAMs, 202.25 to 244.60; one buffer input, 200.48)
+     - none
+   * - worst setup and hold, every endpoint but ``jtag_tdo``
+     - +0.142 ns, +0.101 ns
+     - +0.125 ns, +0.101 ns
+   * - power at the workload's window
+     - 52.56 mW
+     - 52.56 mW
+   * - static IR drop, VDD and VSS
+     - 0.344%, 0.277%
+     - 0.344%, 0.276%
+   * - DRC with density, LVS, antennas (``check_antennas``)
+     - none, clean, none
+     - none, clean, none
+   * - hand-off views
+     - ``build/handoff_eco_1p2`` (``make eco12-handoff``)
+     - ``build/handoff_eco_1p3`` (``make eco13-handoff``)
 
 Open items
 ----------
@@ -395,7 +428,9 @@ The sign-off configuration's pending list gives the reasons of the first three i
      - 10.35, 10.33 and 10.32 pF (the board's 10 pF plus the pad pin's own 0.345, 0.33 and 0.32 pF) against the pad's table range of 10, 10 and 10.08 pF at the slow, typical and fast corners; the constraints use exactly the specification's 10 pF
    * - top routing layer, counted by the sign-off command
      - the 33 signal pads' bond openings and pad pins, drawn by the kit on TopMetal2, count as signal routing above Metal5; the router's own segments stay on Metal2 to Metal5 (955,941 segments on ``eco3``, ``make wire-layers``)
-   * - ``jtag_tdo`` output budget (release 1.2)
+   * - antennas of releases 1.0 to 1.2
+     - their GDS breaks the antenna rule inside the SRAMs (release 1.2: 16 nets, run r13); releases 1.0 and 1.1 were not measured, and only release 1.3 carries the diodes
+   * - ``jtag_tdo`` output budget (releases 1.2 and 1.3)
      - launched on the falling edge, -1.959 ns against 45 ns in ``func`` and ``bist`` at the slow corner, and -3.959, -1.444 and -0.161 ns against the test modes' 22 ns; the pads alone take more than the budget leaves (run r12)
    * - pad-strap cuts
      - laid clear of the grid's own arrays by the power grid stage since ``2a9a3eb``; run clean's GDS had 859 DRC markers from them, run v1.0's none

@@ -35,3 +35,21 @@ queich_usbl_1p2,setup_slack_ns,-3.95868
 queich_usbl_1p2,synth_cells,48072
 queich_usbl_1p2,timed_endpoints,104250
 queich_usbl_1p2,wire_length_um,3.80105e+06
+queich_usbl_1p3,bench_bist_cycles,5208
+queich_usbl_1p3,bench_corr_cycles,2330
+queich_usbl_1p3,bench_power_from_ns,1.88407e+07
+queich_usbl_1p3,bench_power_to_ns,2.55822e+07
+queich_usbl_1p3,bench_steer_cycles,673
+queich_usbl_1p3,cell_area_um2,1.03421e+06
+queich_usbl_1p3,core_area_um2,4.44662e+06
+queich_usbl_1p3,die_area_um2,7.96368e+06
+queich_usbl_1p3,excepted_endpoints,596
+queich_usbl_1p3,exceptions,17
+queich_usbl_1p3,hold_slack_ns,0.10146
+queich_usbl_1p3,max_delays_ns,61.666
+queich_usbl_1p3,period_ns,8.333
+queich_usbl_1p3,power_mw,52.564
+queich_usbl_1p3,setup_slack_ns,-3.95982
+queich_usbl_1p3,synth_cells,48072
+queich_usbl_1p3,timed_endpoints,104250
+queich_usbl_1p3,wire_length_um,3.80755e+06
