@@ -34,7 +34,7 @@ Release 1.2's GDS breaks the antenna rule on 16 nets when the SRAMs' own metal i
 - `slack` is open on `jtag_tdo` alone: launched from the falling edge, it misses the 45 ns output budget by 1.959 ns in `func` and `bist` at the slow corner, and the test modes' 22 ns budget by 3.959, 1.444 and 0.161 ns at the slow, typical and fast corners. The board driver, the `jtag_tck` input pad and the `jtag_tdo` pad into 10 pF take 5.67 ns of the 4.75 ns that the budget leaves after the falling edge at the slow corner, before any clock tree or latch. The constraint stays at 45 ns with no exception, and each miss stands in `signoff/pending`. Every other item holds: setup +0.142 ns (`func` and `bist`, slow), hold +0.101 ns (fast, every mode), removal +0.173 ns and recovery +1.078 ns, as in releases 1.0 and 1.1.
 - The ECO added 2 latches and renamed the two registers, which the command counts as 4 cells added and 2 removed (`cells_added` 4 against the bound of 10); it moved or resized no cell. `nets_rerouted` is 6 against the bound of 20, all of them its own (the two registers' outputs, the two pad nets, one `jtag_tck` leaf net and one reset net), and `frozen` passes with the latches and the two registers' new names under its exceptions.
 - The bench of release 1.2 adds the run `tdo_edges`, which fails on release 1.1's RTL (18 changes of `jtag_tdo` while `jtag_tck` is high) and passes on release 1.2's. The bench passes 15 of 15 items with ten runs (`bench_bist_cycles` 5,208, unchanged), the gate-level bench 20 of 20 on both netlists, 98.5% of lines and 96.0% of branches are covered, and 27 of 30 mutants (90%) and 17 of 20 in control logic (85%) are caught.
-- Own checks on `eco_1p2` (`make eco12-own-checks`): every one passes (run r12): scan shift through all six chains in 2,815 cycles, the four-state reset check, hold buffers 1.55% of the cell area (966 delay cells), every accumulator loop in one cycle (+1.100 ns worst), the smallest SRAM clock lead +0.020 ns, 957,314 router segments none above Metal5, the final floorplan check over all 8,237 scan flops with an empty keep-out corner in the GDS, and the hand-off views in `build/handoff_eco_1p2` read back equal to the sign-off run in all 12 modes and corners, with a GDS of one top cell 2,822 um square. Each own check failed as it must on a broken copy of `eco_1p2` (`make eco12-own-checks-fails`, run r12), the new hold-share twins included (10.50% under the test-mode stage's names, and one delay cell under another name).
+- Own checks on `eco_1p2` (`make eco12-own-checks`): every one passes (run r12): scan shift through all six chains in 2,815 cycles, the four-state reset check, hold buffers 1.55% of the cell area (966 delay cells), every accumulator loop in one cycle (+1.100 ns worst), the smallest SRAM clock lead +0.020 ns, 957,314 router segments none above Metal5, the final floorplan check over all 8,237 scan flops with an empty keep-out corner in the GDS, and the hand-off views in `build/handoff_eco_1p2` read back equal to the sign-off run in all 12 modes and corners, with a GDS of one top cell 2,822 um square. Each own check failed as it must on a broken copy of `eco_1p2` (`make eco12-own-checks-fails`, run r12), the new hold-share twins included (10.50% under the test-mode stage's names, and one delay cell under another name); the hand-off twin's timing half linked release 1.0's views, which run r12 had not built, so it did not break `eco_1p2`'s views as it meant to (see release 1.3).
 
 ## Release 1.1
 
