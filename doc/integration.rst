@@ -429,7 +429,7 @@ The sign-off configuration's pending list gives the reasons of the first three i
    * - top routing layer, counted by the sign-off command
      - the 33 signal pads' bond openings and pad pins, drawn by the kit on TopMetal2, count as signal routing above Metal5; the router's own segments stay on Metal2 to Metal5 (955,941 segments on ``eco3``, ``make wire-layers``)
    * - antennas of releases 1.0 to 1.2
-     - their GDS breaks the antenna rule inside the SRAMs (release 1.2: 16 nets, run r13); releases 1.0 and 1.1 were not measured, and only release 1.3 carries the diodes
+     - release 1.2's GDS breaks the antenna rule on 16 nets, 15 of them into the SRAMs (run r13); releases 1.0 and 1.1 were not measured; only release 1.3 carries the diodes
    * - ``jtag_tdo`` output budget (releases 1.2 and 1.3)
      - launched on the falling edge, -1.959 ns against 45 ns in ``func`` and ``bist`` at the slow corner, and -3.959, -1.444 and -0.161 ns against the test modes' 22 ns; the pads alone take more than the budget leaves (run r12)
    * - pad-strap cuts

@@ -6,7 +6,7 @@ Queich-USBL is a 16-channel USBL positioning and telemetry burst receiver in IHP
 
 The design is described in `doc/specification.rst` (with `doc/units/`), its floorplan, pads, power grid and clock trees in `doc/floorplan.rst`, its ports and registers in `doc/interface.rst`, and the review of the plan in `doc/design_review.rst`. The pinout, the test modes with the BIST procedure, and the notes for integration are in `doc/pinout.rst`, `doc/test.rst` and `doc/integration.rst`.
 
-**The chip is not signed off.** Release 1.3, the current layout `eco_1p3`, is release 1.2 with antenna diodes at the SRAM macros' pins. Its sign-off run ends in SIGNOFF OPEN (run r13, below): 27 checks pass, among them timing in all four modes at the slow, typical and fast corners apart from `jtag_tdo`, clocks, DRC with density, LVS, IR drop, power, grid, antennas, the gate-level bench, coverage and mutants, and the strict antenna check on its GDS finds no gate over the limit. Left open are `slack`, only on the `jtag_tdo` output budget, which the pads alone cannot meet from the falling edge of `jtag_tck` that IEEE 1149.1 asks for, and `electrical` and `routing`, only on the two items of the sign-off command's own (`tool:` rows in `signoff/pending`): the tri-state pads' capacitance and the pads' TopMetal2 bond openings. Own checks stand in for those two, as below. The GDS of releases 1.0 to 1.2 breaks the kit's antenna rule inside the SRAMs (release 1.2: 16 nets, run r13); only release 1.3 is clear of it.
+**The chip is not signed off.** Release 1.3, the current layout `eco_1p3`, is release 1.2 with antenna diodes at the SRAM macros' pins. Its sign-off run ends in SIGNOFF OPEN (run r13, below): 27 checks pass, among them timing in all four modes at the slow, typical and fast corners apart from `jtag_tdo`, clocks, DRC with density, LVS, IR drop, power, grid, antennas, the gate-level bench, coverage and mutants, and the strict antenna check on its GDS finds no gate over the limit. Left open are `slack`, only on the `jtag_tdo` output budget, which the pads alone cannot meet from the falling edge of `jtag_tck` that IEEE 1149.1 asks for, and `electrical` and `routing`, only on the two items of the sign-off command's own (`tool:` rows in `signoff/pending`): the tri-state pads' capacitance and the pads' TopMetal2 bond openings. Own checks stand in for those two, as below. Release 1.2's GDS breaks the kit's antenna rule on 16 nets, 15 of them into the SRAMs (run r13), and releases 1.0 and 1.1 were not measured; only release 1.3 carries the diodes.
 
 Each release is named by the commit that builds it, since the repository keeps no tags. Release 1.0 is the routed layout; 1.1 and 1.2 are functional ECOs on it, each with its RTL and bench changes as patches in `eco/`, applied by make to a copy, while the frozen RTL, bench and 1.0 scripts stay as release 1.0 built them. Release 1.3 changes only the layout of release 1.2.
 
@@ -120,7 +120,7 @@ Open, each with its figure in `signoff/pending`, or in this list:
 - Release 1.0's bench takes 90 to 111 s against 40 s (109 s in run v1.0), which makes gate simulation and mutants slow. The simulation runs about 210,000 core cycles a second, and each burst needs about 1,100 baseband samples of 2,500 cycles.
 - Mutants: 27 of 30. Mutant 22 (the equalizer MAC's cancel held low) changes no output and is replaced only when its proof ends within the command's time. An unproved mutant 22 leaves 26 of 30, at the bar, and that happened in run slowbuild, a `make signoff` of `49c51f6` on another machine of this kind, where its proof did not end in time (26 of 30, 86.7%). The restart test's TDM pauses were placed by tracing the RTL at seed 1, so a change of the RTL's cycle timing can move the restart off those cycles while the runs still pass. The three survivors change nothing that a port shows (a lane clock gate forced on, the replica read in its write slot, an equalizer sample bank rewritten before use).
 - `signoff run --release` cannot pass while the two `tool:` items and the `jtag_tdo` budget stay open (above), and it was not run on releases 1.1 to 1.3.
-- The GDS of releases 1.0 to 1.2 breaks the antenna rule inside the SRAMs when their own metal is counted: release 1.2 on 16 nets (32 gates, up to 244.60 at Metal2, and one buffer input at 200.48, run r13). Releases 1.0 and 1.1 were not measured; their layouts stay as they were built, and only release 1.3 carries the diodes.
+- Release 1.2's GDS breaks the antenna rule when the SRAMs' own metal is counted, on 16 nets (32 gates, up to 244.60 at Metal2, and one buffer input at 200.48, run r13). Releases 1.0 and 1.1 were not measured. Their layouts stay as they were built, and only release 1.3 carries the diodes.
 - The strict antenna check reads the kit's deck, whose net evaluation counts every diffusion that touches a net's shapes, a gate's own source and drain among them. A gate of any but the smallest transistors therefore counts as protected, so the check judges the SRAMs' input gates and small cells' inputs only; OpenROAD's `check_antennas`, in the flow and in sign-off, stays the check of the other cells. It takes about 40 minutes on the chip and is not part of `make test`.
 - The bench of releases 1.1 to 1.3 takes 411 s over ten runs in run r12's sign-off run (368 s in run r13's) against 40 s. Its runs `drop_irq` and `drop_resets` need five records each to make a drop, and at gate level each start of `drop_resets` took about an hour, which makes gate simulation (6,617 s) and mutants (6,131 s) the longest parts of release 1.2's sign-off run.
 - The failing twins of the own checks were not run on `eco_1p1`. The floorplan check's chain tracer now steps through a latch only where the stitch named it `scan_lockup_*`, after it read release 1.2's TDO latch as a lockup and stopped chain 2 on `eco_1p2` (run r12); on a copy with a lockup renamed it fails as it must, but that copy is not one of `make own-checks-fails`' twins.
@@ -144,7 +144,7 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on release 1.0's
 | `make eco11-final`, `make eco11-signoff`, `make eco11-own-checks`, `make eco11-scan-hops`, `make eco11-handoff`, `make eco11-rerouted` | release 1.1: the patched copy, its synthesis, the plan, the ECO stage with the held route to GDS, its sign-off, its own checks and hand-off views in `build/handoff_eco_1p1`, the shift slack of the new scan hops, and the nets whose wires differ from release 1.0's |
 | `make eco12-final`, `make eco12-signoff`, `make eco12-own-checks`, `make eco12-own-checks-fails`, `make eco12-handoff`, `make eco12-rerouted` | release 1.2: the patched copy and its synthesis, the latch stage with the held route to GDS, its sign-off (`ECO12_SIGNOFF_FLAGS` passes flags such as `--record`), its own checks, their failing twins and hand-off views in `build/handoff_eco_1p2`, and the nets whose wires differ from release 1.1's |
 | `make eco13-final`, `make eco13-signoff`, `make eco13-own-checks`, `make eco13-own-checks-fails`, `make eco13-handoff`, `make eco13-rerouted` | release 1.3: the diode stage (`eco/sram_diodes.tcl`) with the held route to GDS, its sign-off (`ECO13_SIGNOFF_FLAGS` passes flags such as `--record`), its own checks, their failing twins and hand-off views in `build/handoff_eco_1p3`, and the nets whose wires differ from release 1.2's |
-| `make own-checks`, `make own-checks-fails` | scan shift simulation, four-state reset check, hold-buffer share, accumulator loop, wire layers, the final floorplan check with the keep-out corner of the GDS, the SRAM clock lead, the hand-off views' read-back and the strict antenna check of the GDS (`make antenna-strict`, about 40 minutes), on `eco3`, and each on a broken copy; on release 1.0 to 1.2's layouts the strict antenna check fails (above) |
+| `make own-checks`, `make own-checks-fails` | scan shift simulation, four-state reset check, hold-buffer share, accumulator loop, wire layers, the final floorplan check with the keep-out corner of the GDS, the SRAM clock lead, the hand-off views' read-back and the strict antenna check of the GDS (`make antenna-strict`, about 40 minutes), on `eco3`, and each on a broken copy; on release 1.2's layout the strict antenna check fails (above), and on 1.0's and 1.1's it was not run |
 | `make handoff`, `make handoff-readback` | the hand-off views of the signed-off variant in `build/handoff` (GDS, abstract LEF, Liberty per corner, netlists with and without supply pins, SPEF per corner, SDC per mode), and their read-back by OpenROAD and KLayout |
 | `make pinout`, `make scan-chains` | the pinout document from the final database, and the scan chains' segments |
 
